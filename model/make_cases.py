@@ -246,6 +246,32 @@ def random_edges(rng, count, first_id):
     return prims
 
 
+def full_reservations(rng, count, first_id):
+    """Thin slivers along one macro-tile row, each with a box of two to four whole macro-tiles.
+
+    All three edges cross every macro-tile and the bin box holds all 16 children, so every job
+    carries the largest reservation of 16 cycles.
+    """
+    prims = []
+    while len(prims) < count:
+        tiles = rng.choice([2, 2, 3, 4])
+        tx = rng.randrange(0, SCREEN // TILE - tiles + 1)
+        ty = rng.randrange(0, SCREEN // TILE)
+        y = TILE * ty + rng.randrange(60, 196)
+        x_start = TILE * tx + rng.randrange(0, 40)
+        x_end = TILE * (tx + tiles) - rng.randrange(1, 40)
+        rise = rng.randrange(-50, 51)
+        thickness = rng.randrange(2, 12)
+        vertices = [(x_start * SUBPIXEL, y * SUBPIXEL), (x_end * SUBPIXEL, (y + rise) * SUBPIXEL),
+                    ((x_end - rng.randrange(5, 60)) * SUBPIXEL, (y + rise + thickness) * SUBPIXEL)]
+        prim = triangle(vertices, first_id + len(prims),
+                        box=(TILE * tx, TILE * (tx + tiles) - 1, TILE * ty, TILE * ty + TILE - 1))
+        jobs, _ = expand(prim, FULL)
+        if all(job.r == 16 for job in jobs):
+            prims.append(prim)
+    return prims
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -259,6 +285,9 @@ def main():
     histogram = write_case(args.out, "workload", workload(rng, 1400, 0x4000), [FULL])
     write_case(args.out, "scissor", scissor_traffic(rng, 160, 0x8000), [FULL, NARROW, OFFSET, HD])
     write_case(args.out, "edges", random_edges(rng, 400, 0xA000), [FULL, HD])
+
+    # Draw the reservation case from its own generator, so that the cases above keep their primitives
+    write_case(args.out, "reserve", full_reservations(random.Random(args.seed + 1), 400, 0xC000), [FULL])
     missing = [p for p in range(MAX_P + 1) if histogram[p] == 0]
     if missing:
         raise SystemExit(f"workload misses p values {missing}")

@@ -223,26 +223,32 @@
     finish();
   endtask
 
+  // Records per 1000 cycles once skip more records are out, until the intake holds tail primitives
+  task automatic measure_rate(input int skip, input int tail, output real rate);
+    int start_cycle;
+    int start_records;
+    int records;
+    int cycles;
+    start_records = total_records;
+    while (total_records < start_records + skip) @(posedge clk);
+    start_cycle = cycle;
+    start_records = total_records;
+    while (feed.size() > tail) @(posedge clk);
+    records = total_records - start_records;
+    cycles = cycle - start_cycle;
+    rate = 1000.0 * records / cycles;
+    $display("bench: %0d records in %0d cycles of steady state", records, cycles);
+  endtask
+
   // Sustained workload: intake never empty, output always ready
   task automatic test_workload();
-    int   start_cycle;
-    int   start_records;
-    int   records;
-    int   cycles;
     real  rate;
     load_case("workload");
     start_up();
     out_mode = 0;
     feed_idle_percent = 0;
     feed_case(0, case_prim_count);
-    while (total_records < 400) @(posedge clk);
-    start_cycle = cycle;
-    start_records = total_records;
-    while (feed.size() > 60) @(posedge clk);
-    records = total_records - start_records;
-    cycles = cycle - start_cycle;
-    rate = 1000.0 * records / cycles;
-    $display("bench: %0d records in %0d cycles of steady state", records, cycles);
+    measure_rate(400, 60, rate);
     $display("FIGURE records_per_kcycle %0.1f", rate);
     if (rate < MIN_RECORDS_PER_KCYCLE) begin
       fail($sformatf("%0.1f records per 1000 cycles in steady state, below the specification's %0d",
@@ -251,6 +257,21 @@
     wait_feed();
     quiesce();
     check_counters("workload");
+
+    // Repeat with every job at a reservation of 16, so that each lane is needed again in the cycle its
+    // reservation runs out and a lane lost from the rotation stalls the dispatcher
+    load_case("reserve");
+    expect_slots = slot_of(committed_x, committed_y);
+    feed_case(0, case_prim_count);
+    measure_rate(100, 20, rate);
+    $display("bench: %0.1f records per 1000 cycles with every reservation at 16", rate);
+    if (rate < MIN_RECORDS_PER_KCYCLE) begin
+      fail($sformatf("%0.1f records per 1000 cycles with every reservation at 16, below the specification's %0d",
+                     rate, MIN_RECORDS_PER_KCYCLE));
+    end
+    wait_feed();
+    quiesce();
+    check_counters("full reservations");
     finish();
   endtask
 
