@@ -99,18 +99,28 @@ set_output_delay {*}$axi_reference -min 0 $axi_outputs
 
 # Hold scan enable low
 # scan_en passes combinationally through the eight tiles of a row and toggles
-# only in shift mode, at 10 ns, so it is held at 0 here, in the flow and at
-# sign-off. The shift mode times that path. The tile views carry no logic
-# function, so the constant is set again on each tile's own enable pin.
-set_case_analysis 0 [get_ports scan_en]
+# only in shift mode, at 10 ns, so its path through the tiles is held at 0 here
+# and timed in the shift mode. The tile views carry no logic function, so the
+# constant is set on each tile's own enable pin. The port itself is held only
+# at sign-off, so that the flow buffers and repairs the enable of the top's
+# own scan flops.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_pins */scan_en_in]
 
 # Scan ports
 # The scan ports have no functional budget. They take those of the intake and
-# coverage edges where they stand.
+# coverage edges where they stand. In the flow the enable arrives at the clock
+# edge instead, so that its tree to every scan flop and clock gate has the
+# whole period and timing-driven placement is not steered by a path that
+# toggles only in the shift mode.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_reference -max 380 $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$core_reference -max 470 $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs

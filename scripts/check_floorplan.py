@@ -182,6 +182,57 @@ def main():
     check("scan flops", scan > 0 and not plain,
           f"{scan} scan flops, {len(plain)} others" + (": " + "; ".join(plain[:3]) if plain else ""))
 
+    # Scan chains, traced from each scan input through SI and QN to its scan output
+    chain_count = int(settings.get("SCAN_CHAIN_COUNT", "0"))
+    lockup = settings.get("SCAN_LOCKUP_CELL", "")
+    on_chain = set()
+    lengths = []
+    broken = []
+    for index in range(chain_count):
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        if scan_in is None or scan_out is None or scan_in.getNet() is None:
+            broken.append(f"{index}: ports missing")
+            continue
+        net = scan_in.getNet()
+        length = 0
+        ending = None
+        while True:
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            scan_loads = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI"]
+            if len(scan_loads) > 1:
+                broken.append(f"{index}: net {net.getName()} feeds {len(scan_loads)} SI pins")
+                break
+            if scan_loads:
+                inst = scan_loads[0].getInst()
+                if inst.getName() in on_chain:
+                    broken.append(f"{index}: {inst.getName()} reached twice")
+                    break
+                on_chain.add(inst.getName())
+                length += 1
+                net = inst.findITerm("QN").getNet()
+                if net is None:
+                    broken.append(f"{index}: {inst.getName()} has no QN net")
+                    break
+                continue
+            latches = [iterm for iterm in loads if iterm.getInst().getMaster().getName() == lockup
+                       and iterm.getMTerm().getName() == "D"]
+            if len(latches) == 1:
+                ending = latches[0].getInst()
+                out_net = ending.findITerm("Q").getNet()
+                if out_net is None or scan_out.getName() not in [bterm.getName() for bterm in out_net.getBTerms()]:
+                    broken.append(f"{index}: lockup latch {ending.getName()} does not drive scan_out[{index}]")
+            else:
+                broken.append(f"{index}: ends on net {net.getName()} without a lockup latch")
+            break
+        lengths.append(length)
+    unchained = scan - len(on_chain)
+    spread = f"{min(lengths)} to {max(lengths)} flops" if lengths else "none"
+    check("scan chains", chain_count == 8 and not broken and unchained == 0
+          and lengths and max(lengths) - min(lengths) <= 1,
+          f"{chain_count} chains of {spread}, {unchained} scan flops on no chain"
+          + (": " + "; ".join(broken[:3]) if broken else ""))
+
     if misses:
         print(f"check_floorplan: {len(misses)} misses: {', '.join(misses)}")
         sys.exit(1)

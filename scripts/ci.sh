@@ -61,10 +61,10 @@ check() {
 # Start the function checks of both levels beside the flow
 echo "ci: start tile-function and top-function"
 start=$SECONDS
-signoff_check signoff/lane_tile.toml --only "${CI_TILE_CHECKS:-lock,design,bench,mutants}" \
+signoff_check signoff/lane_tile.toml --only "${CI_TILE_CHECKS:-lock,design,bench,mutants,coverage}" \
   --out build/ci/signoff_lane_tile > build/ci/tile-function.log 2>&1 &
 tile_function=$!
-signoff_check signoff/tiler.toml --only "${CI_TOP_CHECKS:-lock,design,bench,mutants}" \
+signoff_check signoff/tiler.toml --only "${CI_TOP_CHECKS:-lock,design,bench,mutants,coverage}" \
   --out build/ci/signoff_tiler > build/ci/top-function.log 2>&1 &
 top_function=$!
 
@@ -72,11 +72,15 @@ top_function=$!
 check tile-place make tile-place
 check tile-floorplan-targets make tile-check
 check tile-floorplan-check-rejects expect_failure make tile-check-bad
-check tile-views make tile-views
+check tile-views make tile-views TILE_VIEW_SOURCE=3_place
+check tile-scan make tile-scan TILE_VIEW_SOURCE=3_place
+check tile-scan-rejects expect_failure make tile-scan-bad TILE_VIEW_SOURCE=3_place
+check four-state make four-state
+check four-state-rejects expect_failure make four-state-bad
 check tile-early signoff_check signoff/lane_tile.toml --early build/flow/lane_tile/results/asap7/lane_tile/base/3_place.odb --out build/ci/early_lane_tile
 
 # Hold the top's constraints to its limits on the synthesized netlist
-check top-synth make tiler-synth
+check top-synth make tiler-synth TILE_VIEW_SOURCE=3_place
 check top-early signoff_check signoff/tiler.toml --early build/flow/tiler/results/asap7/tiler/base/1_2_yosys.v --out build/ci/early_tiler
 
 wait "$tile_function"

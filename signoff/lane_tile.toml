@@ -1,5 +1,5 @@
 # Shetland-TLR lane tile
-include = ["signoff/lane_tile.limits.toml", "signoff/lane_tile_timing.toml"]
+include = ["signoff/lane_tile.limits.toml", "signoff/lane_tile_timing.toml", "signoff/lane_tile_layout.toml"]
 design = "designs/lane_tile.json"
 
 # Models of the top's SRAMs, for the top bench that tests the tile in place

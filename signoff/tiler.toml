@@ -1,5 +1,5 @@
 # Shetland-TLR top level
-include = ["signoff/tiler.limits.toml", "signoff/tiler_timing.toml"]
+include = ["signoff/tiler.limits.toml", "signoff/tiler_timing.toml", "signoff/tiler_layout.toml", "signoff/tiler_coverage.toml"]
 design = "design.json"
 
 # Mask and tag banks, with the behavioural models of the RTL

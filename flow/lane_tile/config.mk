@@ -50,10 +50,17 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY    = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Stitch the chains once global placement has given every flop its place
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAIN_FIRST = 0
+export SCAN_CHAIN_COUNT = 8
+export SCAN_COLUMN_WIDTH = 4
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 
-# Clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+# Repair margins
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 40
+
+# Clock tree, routing and finishing
+include $(PROJECT_ROOT)/flow/lane_tile/back_end.mk

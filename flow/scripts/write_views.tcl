@@ -8,12 +8,54 @@ foreach library $library_files {
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
-# Read the committed constraints without port drivers
+# Read the committed constraints without port drivers, with the routed parasitics where there are any
 set ::env(LANE_TILE_VIEWS) 1
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+set routed [file exists $spef]
+set ::clock_tree_built $routed
 read_sdc $::env(CONSTRAINTS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
+
+# Write the mean clock latency of the registers, which the top's tree is matched to
+source /opt/signoff/sdc.tcl
+set values {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    lappend values [lindex [dict values $corners] 0]
+  }
+}
+# An unbuilt tree is ideal and has no latency.
+set insertion 0.0
+if { $routed } {
+  if { [llength $values] == 0 } {
+    error "no register clock latencies found"
+  }
+  set insertion [expr { [::tcl::mathop::+ {*}$values] / [llength $values] * 1e12 }]
+}
+set channel [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
+puts $channel [format "%.1f" $insertion]
+close $channel
+puts [format "Views: mean register clock latency %.1f ps at the %s corner" $insertion $corner]
+
+# Block every routing layer of the block over its whole area
+# The block owns its layers up to MAX_ROUTING_LAYER, so the abstract reserves them all, and the
+# LEF of the placed block is then the same as that of the routed one. The obstructions stay in
+# this session and are not saved.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach layer [[ord::get_db_tech] getLayers] {
+  set level [$layer getRoutingLevel]
+  if { $level >= 1 && $level <= $top_level } {
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+}
 
 # Write the Liberty view and the abstract LEF
 set design $::env(DESIGN_NAME)

@@ -22,6 +22,7 @@ export SRAM_LEFS        = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(nam
 export SRAM_LIBS        = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LEFS  = $(TILE_VIEWS)/lane_tile.lef $(SRAM_LEFS)
 export ADDITIONAL_LIBS  = $(TILE_VIEWS)/lane_tile_slow.lib $(SRAM_LIBS)
+export ADDITIONAL_GDS   = $(TILE_VIEWS)/lane_tile.gds
 
 # Libraries and corners
 export CORNER           = WC
@@ -51,8 +52,11 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/tiler/blockages.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tiler/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAIN_FIRST = 16
+export SCAN_CHAIN_COUNT = 4
+export SCAN_COLUMN_WIDTH = 8
 export PDN_TCL          = $(PROJECT_ROOT)/flow/tiler/pdn.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tiler/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tiler/global_place.tcl
 export POST_RESIZE_TCL  = $(PROJECT_ROOT)/flow/tiler/supplies.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
@@ -69,3 +73,6 @@ export PLACE_DENSITY    = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tiler/place_repair.tcl
+
+# Clock tree, routing and finishing
+include $(TILER_ROOT)/flow/tiler/back_end.mk

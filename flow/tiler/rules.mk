@@ -20,31 +20,40 @@ TILER_ORFS = $(TASKSET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Inputs of each stage
 # A stage runs again when the content of one of its inputs changes, and then
 # every later stage runs too. The tile views are rebuilt first when the tile's
-# own inputs changed.
-TILER_SYNTH_INPUTS = $(PROJECT_ROOT)/flow/tiler/rules.mk $(TILER_CONFIG) \
+# own inputs changed. Synthesis and placement run again only when the tile's
+# LEF changes, and its pins and obstructions do not change with its layout.
+# Changes of the tile's timing rerun the clock tree and later stages, where
+# the top's timing is judged.
+TILER_SYNTH_INPUTS = $(TILER_CONFIG) \
   $(sort $(wildcard $(PROJECT_ROOT)/rtl/wrap/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
   $(PROJECT_ROOT)/flow/scripts/synth.tcl $(PROJECT_ROOT)/constraints/tiler_func.sdc \
-  $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/lane_tile_$(corner).lib)
+  $(TILE_VIEWS)/lane_tile.lef
 TILER_FLOORPLAN_INPUTS = $(TILE_VIEWS)/lane_tile.lef $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl \
   $(addprefix $(PROJECT_ROOT)/flow/tiler/,ends.tcl outline.tcl macros.tcl blockages.tcl pins.tcl pdn.tcl)
-TILER_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,supplies.tcl place_repair.tcl) \
-  $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+TILER_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,supplies.tcl place_repair.tcl global_place.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/scripts/,place_repair.tcl scan_stitch.tcl)
+TILER_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,back_end.mk clock_tree.tcl post_cts.tcl final_rc.tcl) \
+  $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl \
+  $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/lane_tile_$(corner).lib $(TILE_VIEWS)/lane_tile_$(corner).insertion)
 
-# Hash one stage's inputs, and touch the hash file only when one of them changes
+# Hash one stage's inputs and settings, and touch the hash file only when one of them changes
 define tiler_hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1); echo "$(3)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tiler: $(2) inputs changed"; fi
 endef
 
-$(TILER_WORK)/synth.sha256: $(TILE_WORK)/views.stamp FORCE
-	$(call tiler_hash,$(TILER_SYNTH_INPUTS),synthesis)
+$(TILER_WORK)/synth.sha256: $(TILE_WORK)/views_$(TILE_VIEW_SOURCE).stamp FORCE
+	$(call tiler_hash,$(TILER_SYNTH_INPUTS),synthesis,$(TILER_SYNTH_DONT_USE))
 
-$(TILER_WORK)/floorplan.sha256: $(TILE_WORK)/views.stamp FORCE
-	$(call tiler_hash,$(TILER_FLOORPLAN_INPUTS),floorplan)
+$(TILER_WORK)/floorplan.sha256: $(TILE_WORK)/views_$(TILE_VIEW_SOURCE).stamp FORCE
+	$(call tiler_hash,$(TILER_FLOORPLAN_INPUTS),floorplan,$(TILER_DONT_USE))
 
 $(TILER_WORK)/place.sha256: FORCE
 	$(call tiler_hash,$(TILER_PLACE_INPUTS),placement)
+
+$(TILER_WORK)/cts.sha256: $(TILE_WORK)/views_$(TILE_VIEW_SOURCE).stamp FORCE
+	$(call tiler_hash,$(TILER_CTS_INPUTS),clock tree)
 
 # Synthesize from a clean result folder
 $(TILER_WORK)/synth.stamp: $(TILER_WORK)/synth.sha256
@@ -73,11 +82,41 @@ $(TILER_WORK)/place_dp.stamp: $(TILER_WORK)/place_gp.stamp
 	@echo "$$(date -u +%FT%TZ) detailed placement: $(TILER_RESULTS)/3_5_place_dp.odb" >> $(TILER_STATUS)
 	touch $@
 
-.PHONY: tiler-synth tiler-floorplan tiler-place tiler-legal tiler-report tiler-early tiler-clean
+# Clock tree, from the legal placement
+$(TILER_WORK)/cts.stamp: $(TILER_WORK)/place_dp.stamp $(TILER_WORK)/cts.sha256
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" clean_cts
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-3_place do-3_place.sdc do-cts
+	@echo "$$(date -u +%FT%TZ) clock tree: $(TILER_RESULTS)/4_cts.odb" >> $(TILER_STATUS)
+	touch $@
+
+# Global route, to judge congestion before the detailed route
+$(TILER_WORK)/grt.stamp: $(TILER_WORK)/cts.stamp
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" clean_route
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-5_1_grt
+	@echo "$$(date -u +%FT%TZ) global route: $(TILER_RESULTS)/5_1_grt.odb" >> $(TILER_STATUS)
+	touch $@
+
+$(TILER_WORK)/route.stamp: $(TILER_WORK)/grt.stamp
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "$$(date -u +%FT%TZ) detailed route: $(TILER_RESULTS)/5_route.odb" >> $(TILER_STATUS)
+	touch $@
+
+# Fill, final report and GDS
+$(TILER_WORK)/final.stamp: $(TILER_WORK)/route.stamp
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" clean_finish
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-finish do-gds
+	@echo "$$(date -u +%FT%TZ) final: $(TILER_RESULTS)/6_final.gds" >> $(TILER_STATUS)
+	touch $@
+
+.PHONY: tiler-synth tiler-floorplan tiler-place tiler-legal tiler-cts tiler-grt tiler-route tiler-final tiler-report tiler-early tiler-scan tiler-scan-bad tiler-clean
 tiler-synth: $(TILER_WORK)/synth.stamp
 tiler-floorplan: $(TILER_WORK)/floorplan.stamp
 tiler-place: $(TILER_WORK)/place_gp.stamp
 tiler-legal: $(TILER_WORK)/place_dp.stamp
+tiler-cts: $(TILER_WORK)/cts.stamp
+tiler-grt: $(TILER_WORK)/grt.stamp
+tiler-route: $(TILER_WORK)/route.stamp
+tiler-final: $(TILER_WORK)/final.stamp
 
 # Check and report a placed database, global placement unless told otherwise
 TILER_REPORT_ODB ?= 3_3_place_gp.odb
@@ -94,3 +133,13 @@ tiler-early: $(TILER_WORK)/synth.stamp
 tiler-clean:
 	rm -rf $(TILER_WORK)/results $(TILER_WORK)/logs $(TILER_WORK)/objects $(TILER_WORK)/reports \
 	  $(TILER_WORK)/*.stamp $(TILER_WORK)/*.sha256
+
+# Shift through every chain of the top and its tiles
+tiler-scan: $(TILER_WORK)/final.stamp
+	scripts/scan_shift_sim.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb --top $(TILER_RESULTS)/6_final.odb \
+	  --list $(TILER_RESULTS)/scan_chains.txt --out $(PROJECT_ROOT)/build/scan_sim/tiler/intact
+
+# Show the scan shift check rejecting a top with one of its own chains broken
+tiler-scan-bad: $(TILER_WORK)/final.stamp
+	scripts/scan_shift_sim.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb --top $(TILER_RESULTS)/6_final.odb \
+	  --break-chain 17 --out $(PROJECT_ROOT)/build/scan_sim/tiler/broken_chain_17

@@ -1,0 +1,123 @@
+# Lane tile flow targets
+
+TILE_LOGS := $(TILE_WORK)/logs/asap7/lane_tile/base
+TILE_BACK_END := $(PROJECT_ROOT)/flow/lane_tile/back_end.mk
+
+# Inputs of each stage
+# A stage runs again when the content of one of its inputs changes, and then every later stage
+# runs too. Settings of the clock tree and later stages are kept in back_end.mk, so that a change
+# there leaves synthesis and placement as they are.
+TILE_SYNTH_INPUTS = $(TILE_CONFIG) $(TILE_RTL) \
+  $(PROJECT_ROOT)/flow/scripts/synth.tcl $(PROJECT_ROOT)/constraints/lane_tile_func.sdc
+TILE_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/lane_tile/,outline.tcl pins.tcl pdn.tcl) \
+  $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+TILE_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/scripts/,scan_stitch.tcl place_repair.tcl)
+TILE_CTS_INPUTS = $(TILE_BACK_END) $(PROJECT_ROOT)/flow/lane_tile/post_cts.tcl \
+  $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+
+# Hash one stage's inputs and settings, and touch the hash file only when one of them changes
+define tile_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(3)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lane_tile: $(2) inputs changed"; fi
+endef
+
+$(TILE_WORK)/synth.sha256: FORCE
+	$(call tile_hash,$(TILE_SYNTH_INPUTS),synthesis,$(TILE_SYNTH_DONT_USE))
+$(TILE_WORK)/floorplan.sha256: FORCE
+	$(call tile_hash,$(TILE_FLOORPLAN_INPUTS),floorplan,$(TILE_DONT_USE))
+$(TILE_WORK)/place.sha256: FORCE
+	$(call tile_hash,$(TILE_PLACE_INPUTS),placement)
+$(TILE_WORK)/cts.sha256: FORCE
+	$(call tile_hash,$(TILE_CTS_INPUTS),clock tree)
+
+# Synthesize from a clean result folder
+$(TILE_WORK)/synth.stamp: $(TILE_WORK)/synth.sha256
+	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" synth
+	touch $@
+
+# Floorplan, pins, scan swap and power grid
+$(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/synth.stamp $(TILE_WORK)/floorplan.sha256
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" clean_floorplan clean_place
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" floorplan
+	touch $@
+
+# Placement with the chains stitched
+$(TILE_WORK)/place.stamp: $(TILE_WORK)/floorplan.stamp $(TILE_WORK)/place.sha256
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" clean_place
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" place
+	touch $@
+
+# Clock tree with the edge offsets, and repair
+$(TILE_WORK)/cts.stamp: $(TILE_WORK)/place.stamp $(TILE_WORK)/cts.sha256
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" clean_cts
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts
+	touch $@
+
+# Global route, to judge congestion before the detailed route
+$(TILE_WORK)/grt.stamp: $(TILE_WORK)/cts.stamp
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" clean_route
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" do-5_1_grt
+	touch $@
+
+$(TILE_WORK)/route.stamp: $(TILE_WORK)/grt.stamp
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, final report and GDS
+$(TILE_WORK)/final.stamp: $(TILE_WORK)/route.stamp
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" clean_finish
+	$(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds
+	touch $@
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check tile-check-bad tile-views tile-scan tile-scan-bad tile-clean
+tile-synth: $(TILE_WORK)/synth.stamp
+tile-floorplan: $(TILE_WORK)/floorplan.stamp
+tile-place: $(TILE_WORK)/place.stamp
+tile-cts: $(TILE_WORK)/cts.stamp
+tile-grt: $(TILE_WORK)/grt.stamp
+tile-route: $(TILE_WORK)/route.stamp
+tile-final: $(TILE_WORK)/final.stamp
+
+# Hold the placed tile to the floorplan and scan targets
+tile-check: $(TILE_WORK)/place.stamp
+	openroad -python -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.py \
+	  --odb $(TILE_RESULTS)/3_place.odb --config $(TILE_CONFIG)
+
+# Show the floorplan check rejecting a tile with one pin moved
+tile-check-bad: $(TILE_WORK)/place.stamp
+	GOOD_ODB=$(TILE_RESULTS)/3_place.odb BAD_ODB=$(TILE_WORK)/bad_pin.odb \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/tests/faults/move_tile_pin.tcl
+	openroad -python -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.py \
+	  --odb $(TILE_WORK)/bad_pin.odb --config $(TILE_CONFIG)
+
+# Write the tile's LEF and Liberty, one corner a session, from the routed tile or, in CI, the placed one
+TILE_VIEWS := $(PROJECT_ROOT)/build/views
+TILE_CORNERS := slow typical fast
+TILE_VIEW_SOURCE ?= 6_final
+TILE_VIEW_STAMP = $(TILE_WORK)/$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),place,final).stamp
+
+$(TILE_WORK)/views_$(TILE_VIEW_SOURCE).stamp: $(TILE_VIEW_STAMP) $(PROJECT_ROOT)/flow/scripts/write_views.tcl
+	mkdir -p $(TILE_VIEWS)
+	rm -f $(TILE_WORK)/views_*.stamp
+	for corner in $(TILE_CORNERS); do \
+	  $(ORFS_TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) || exit 1; \
+	  cp $(TILE_RESULTS)/lane_tile_$$corner.lib $(TILE_RESULTS)/lane_tile_$$corner.insertion $(TILE_VIEWS)/; \
+	done
+	cp $(TILE_RESULTS)/lane_tile.lef $(TILE_VIEWS)/lane_tile.lef
+	if [ "$(TILE_VIEW_SOURCE)" = 6_final ]; then cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/lane_tile.gds; fi
+	touch $@
+
+tile-views: $(TILE_WORK)/views_$(TILE_VIEW_SOURCE).stamp
+
+# Shift a pattern through every scan chain of the tile that the views come from
+tile-scan: $(TILE_VIEW_STAMP)
+	scripts/scan_shift_sim.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb --list $(TILE_RESULTS)/scan_chains.txt \
+	  --out $(PROJECT_ROOT)/build/scan_sim/lane_tile/intact
+
+# Show the scan shift check rejecting a tile with one chain broken
+tile-scan-bad: $(TILE_VIEW_STAMP)
+	scripts/scan_shift_sim.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb --break-chain 3 \
+	  --out $(PROJECT_ROOT)/build/scan_sim/lane_tile/broken_chain_3

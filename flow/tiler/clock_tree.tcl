@@ -1,0 +1,169 @@
+# Shetland-TLR top clock tree structure
+
+source $::env(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set buffer_master [$db findMaster $::env(TILE_TREE_BUFFER)]
+if { $buffer_master == "NULL" } {
+  error "tile tree buffer $::env(TILE_TREE_BUFFER) not found"
+}
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Place a buffer on the row grid, driving a new net
+proc tree_buffer { name x y input_net } {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $::env(TILE_TREE_BUFFER)]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core [$block getCoreArea]
+  set x [expr { [$core xMin] + int(round(([ord::microns_to_dbu $x] - [$core xMin]) / double($site_width))) * $site_width }]
+  set y [expr { [$core yMin] + int(([ord::microns_to_dbu $y] - [$core yMin]) / $row_height) * $row_height }]
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $inst
+}
+
+# Move a load onto a net, and drop the placeholder net it leaves
+proc move_load { iterm net } {
+  set old [$iterm getNet]
+  if { $old != "NULL" } {
+    $iterm disconnect
+    if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
+      odb::dbNet_destroy $old
+    }
+  }
+  $iterm connect $net
+}
+
+proc output_net { inst } {
+  return [[$inst findITerm Y] getNet]
+}
+
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# Take the SRAM clock pins off the tree
+# The tree builder would put them on a macro tree of their own, clocked well ahead of
+# the registers around them, so they are hung on the register tree's leaves afterwards.
+set ::sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if { [$master isBlock] && [$master getName] != "lane_tile" } {
+    lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Collect the tile clock pins by row, west to east
+set rows [dict create]
+foreach iterm [$clock_net getITerms] {
+  if { [[[$iterm getInst] getMaster] getName] != "lane_tile" } {
+    continue
+  }
+  lassign [pin_center $iterm] x y
+  dict lappend rows [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin]] [list $x $y $iterm]
+}
+set row_bottoms [lsort -real [dict keys $rows]]
+if { [llength $row_bottoms] != 2 } {
+  error "expected two tile rows, found [llength $row_bottoms]"
+}
+
+# Split the port into the tile tree and the register tree
+# Both roots stand next to the port, so the two trees share only the port's wire.
+set channel_height [expr { floor($::env(CHANNEL_WIDTH) / [ord::dbu_to_microns $row_height] + 1e-6) * [ord::dbu_to_microns $row_height] }]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set south_y [expr { $core_bottom + $channel_height / 2 - [ord::dbu_to_microns $row_height] / 2 }]
+lassign [pin_center [lindex [$clock_port getBPins] 0]] port_x port_y
+set tile_pins {}
+dict for {bottom entries} $rows {
+  foreach entry $entries {
+    lappend tile_pins [lindex $entry 2]
+  }
+}
+foreach iterm $tile_pins {
+  $iterm disconnect
+}
+set register_root [tree_buffer clock_register_root $port_x [expr { $core_bottom + 1 }] $clock_net]
+set tile_root [tree_buffer clock_tile_root [expr { $port_x + 2 }] [expr { $core_bottom + 1 }] $clock_net]
+set ::register_root_net [output_net $register_root]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if { $inst != $register_root && $inst != $tile_root } {
+    move_load $iterm $::register_root_net
+  }
+}
+
+# Build the tile tree from the leaves up
+# Each level joins two neighbours at their midpoint, in the channel below the row, so
+# every tile pin sits behind the same number of buffers and the same length of wire
+# but for the middle channel's rise between the rows.
+set level_nodes {}
+foreach bottom $row_bottoms {
+  set y [expr { $bottom - $channel_height / 2 - [ord::dbu_to_microns $row_height] / 2 }]
+  set nodes {}
+  foreach entry [lsort -real -index 0 [dict get $rows $bottom]] {
+    lappend nodes [list [lindex $entry 0] [lindex $entry 2]]
+  }
+  set level 1
+  while { [llength $nodes] > 1 } {
+    set parents {}
+    foreach {left right} $nodes {
+      set x [expr { ([lindex $left 0] + [lindex $right 0]) / 2 }]
+      set name [format "clock_tile_r%d_l%d_%d" [lsearch $row_bottoms $bottom] $level [llength $parents]]
+      set net [odb::dbNet_create $block ${name}_in]
+      $net setSigType CLOCK
+      set inst [tree_buffer $name $x $y $net]
+      foreach child [list $left $right] {
+        move_load [lindex $child 1] [output_net $inst]
+      }
+      lappend parents [list $x [$inst findITerm A]]
+    }
+    set nodes $parents
+    incr level
+  }
+  lappend level_nodes [list [lindex $nodes 0 0] $y [lindex $nodes 0 1]]
+}
+
+# Join the two rows in the south channel, below the row centres
+set join_x [expr { ([lindex $level_nodes 0 0] + [lindex $level_nodes 1 0]) / 2 }]
+set join_net [odb::dbNet_create $block clock_tile_join_in]
+$join_net setSigType CLOCK
+set join [tree_buffer clock_tile_join $join_x $south_y $join_net]
+foreach node $level_nodes {
+  move_load [lindex $node 2] [output_net $join]
+}
+
+# Run the trunk east along the south channel to the join
+set spacing $::env(TILE_TREE_SPACING)
+set distance [expr { $join_x - $port_x }]
+set stages [expr { max(1, int(ceil($distance / $spacing))) }]
+set previous [output_net $tile_root]
+for { set stage 1 } { $stage < $stages } { incr stage } {
+  set x [expr { $port_x + $stage * $distance / $stages }]
+  set previous [output_net [tree_buffer clock_tile_trunk_$stage $x $south_y $previous]]
+}
+move_load [$join findITerm A] $previous
+puts [format "Clock tree: tile tree of %d pins, trunk of %d buffers to x %.1f um" [llength $tile_pins] $stages $join_x]
+
+# Give the tree builder the register tree and the gated nets below it
+set tree_nets [list [$::register_root_net getName]]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
+  -buf_list $::env(CTS_BUF_LIST)]
+puts "Clock tree: register tree on [llength $tree_nets] nets"

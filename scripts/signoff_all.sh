@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Full rebuild and sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+cores=${NUM_CORES:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p build/signoff_all
+start_all=$SECONDS
+
+# Run one step, log it, and count its outcome
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "signoff_all: start $name at $(date -u +%FT%TZ)"
+  "$@" > "build/signoff_all/$name.log" 2>&1
+  local status=$?
+  local seconds=$((SECONDS - start))
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff_all: pass $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff_all: FAIL $name ($seconds s), last lines of build/signoff_all/$name.log:"
+    tail -n 15 "build/signoff_all/$name.log"
+  fi
+  return "$status"
+}
+
+# Run the sign-off command, which signs a level off only with SIGNOFF PASS
+signoff_level() {
+  local log
+  log=$(mktemp)
+  signoff run "signoff/$1.toml" -j "$jobs" 2>&1 | tee "$log"
+  local verdict
+  verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
+  rm -f "$log"
+  echo "verdict: ${verdict:-none}"
+  [ "$verdict" = "SIGNOFF PASS" ]
+}
+
+# Build the lane tile to GDS and its views
+step tile-final make tile-final NUM_CORES="$cores"
+step tile-views make tile-views NUM_CORES="$cores"
+step tile-signoff signoff_level lane_tile
+step tile-scan make tile-scan
+step tile-scan-rejects bash -c '! make tile-scan-bad'
+step tile-clock-report make tile-clock-report
+step tile-clock-report-rejects bash -c '! make tile-clock-report-bad'
+
+# Build the top on the tile's views
+step top-final make tiler-final NUM_CORES="$cores"
+step top-signoff signoff_level tiler
+step top-scan make tiler-scan
+step top-scan-rejects bash -c '! make tiler-scan-bad'
+step top-clock-report make tiler-clock-report
+step top-clock-report-rejects bash -c '! make tiler-clock-report-bad'
+step flat-timing make flat-timing
+step flat-timing-rejects bash -c '! make flat-timing-bad'
+step four-state make four-state
+step four-state-rejects bash -c '! make four-state-bad'
+
+echo "signoff_all: failed steps: ${failures[*]:-none}"
+echo "signoff_all: $passed passed, $failed failed in $(( (SECONDS - start_all) / 60 )) minutes"
+[ "$failed" -eq 0 ]
