@@ -110,17 +110,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_case_analysis 0 [get_pins */scan_en_in]
 
 # Scan ports
-# The scan ports have no functional budget. They take those of the intake and
-# coverage edges where they stand. In the flow the enable arrives at the clock
-# edge instead, so that its tree to every scan flop and clock gate has the
-# whole period and timing-driven placement is not steered by a path that
-# toggles only in the shift mode.
+# The scan inputs take the intake edge's budget. The scan outputs of the tile
+# rows leave a tile's lockup latch, which opens on the falling edge, so they
+# get the 300 ps that the tile's own scan output budget leaves outside it.
+# In the flow the enable arrives 400 ps ahead of the clock edge instead,
+# because it only toggles in the shift mode. Its tree to every scan flop and
+# clock gate is then buffered without steering timing-driven placement.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_reference -max 380 $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_reference -max -400 [get_ports scan_en]
 }
-set_output_delay {*}$core_reference -max 470 $scan_outputs
+set_output_delay {*}$core_reference -max 300 $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs

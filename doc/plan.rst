@@ -172,6 +172,30 @@ registers that capture the committed scissor and hold the counter snapshot
 are clocked from a branch whose latency matches ``axi_clk``, so the skew
 between the two trees falls on the next core path.
 
+Inside the tile the tree builder makes the tree from SLVT buffers on M5, and
+a script then puts one more buffer behind each leaf for the east-edge
+registers. The tree builder balances every sink to one arrival, so the west
+registers stay at the tree's arrival, a few ps before the mean, and the east
+registers are about 20 ps after it. Each abutting hop then keeps about 20 ps
+of hold margin. The tile's clock port is budgeted with a BUFx8 driver, since
+a leaf of the top's tile tree drives it.
+
+At the top a script builds the tile tree before the tree builder runs. Its
+root buffer stands next to the ``clk`` port, and a trunk of buffers about
+100 um apart runs east in the south channel to a join below the middle of
+the rows. From the join, each row is reached by a binary tree whose nodes
+stand in the channel below the row, midway between the two halves they feed,
+so every tile pin is behind the same number of buffers and the same length of
+wire, but for the middle channel's rise between the rows. A second root
+buffer next to the port drives the register tree, which the tree builder
+makes for the top's own registers and clock gates. The SRAM clock pins are
+taken off the tree before it is built and hung on the nearest ungated leaf
+afterwards, because the tree builder would give them a macro tree of their
+own. A chain of delay buffers at the register root then brings the top's
+registers to the mean latency of the tile flops (tile pin latency plus the
+tile's own mean insertion, which the tile's views carry), but no later than
+400 ps, since the ``axi_clk`` registers hang on the same tree.
+
 Port budgets count from the mean clock arrival at each interface's port
 registers. At SS with 28 ps of setup uncertainty, an intake input with 380 ps
 of input delay leaves 535 ps to its first register, a coverage output with
@@ -208,3 +232,19 @@ their own. A lockup latch stands at each tile's scan outputs, and
 ``SDFHx1`` and stitched by location by the project's own scripts. Clock gates
 take ``scan_en`` on their test enable, so in the shift mode the AXI flops
 shift on ``clk`` at 100 MHz.
+
+The chains are stitched after global placement. The flops of a level are
+split into as many horizontal bands of equal count as it has chains, the
+lowest band going to the lowest scan input, and each band is walked from west
+to east in columns (4 um wide in the tile, 8 um at the top), up one column
+and down the next. ``SDFHx1`` has only ``QN``, so each flop inverts the
+shifted bit and a chain of odd length comes out inverted. A synchronizer's
+second stage always follows its first stage, so the first stage feeds no
+other flop. The lockup latch (``DLLx1``, open while the clock is low)
+launches on the falling edge, so the scan ports of the tile have budgets of
+their own: the latch gets 144 ps from the falling edge to its port, and the
+first flop of the next tile's chain the rest of the period.
+
+The scan enable is held by case analysis only at sign-off. In the flow it is
+timed at the functional clock, so that its tree to every scan flop and clock
+gate is buffered and the shift paths get hold repair.

@@ -29,6 +29,19 @@ def load_block(args):
     return db.getChip().getBlock()
 
 
+def reaches_port(net, port_name):
+    """True if the net drives the port directly or through one port buffer."""
+    if port_name in [bterm.getName() for bterm in net.getBTerms()]:
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+            output = inst.findITerm("Y").getNet()
+            if output is not None and port_name in [bterm.getName() for bterm in output.getBTerms()]:
+                return True
+    return False
+
+
 def pin_shape(bterm):
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
@@ -220,7 +233,8 @@ def main():
             if len(latches) == 1:
                 ending = latches[0].getInst()
                 out_net = ending.findITerm("Q").getNet()
-                if out_net is None or scan_out.getName() not in [bterm.getName() for bterm in out_net.getBTerms()]:
+                reached = out_net is not None and reaches_port(out_net, scan_out.getName())
+                if not reached:
                     broken.append(f"{index}: lockup latch {ending.getName()} does not drive scan_out[{index}]")
             else:
                 broken.append(f"{index}: ends on net {net.getName()} without a lockup latch")

@@ -51,7 +51,7 @@ step tile-signoff signoff_level lane_tile
 step tile-scan make tile-scan
 step tile-scan-rejects bash -c '! make tile-scan-bad'
 step tile-clock-report make tile-clock-report
-step tile-clock-report-rejects bash -c '! make tile-clock-report-bad'
+step tile-clock-report-rejects bash -c "! make tile-clock-report-bad"
 
 # Build the top on the tile's views
 step top-final make tiler-final NUM_CORES="$cores"

@@ -10,52 +10,39 @@ sdc = ["constraints/lane_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/lane_tile_shift.sdc"]
 
-# Every port: the load of the neighbouring tile. The clock pin is driven by a leaf of the
-# top's tile tree, a BUFx12f, and the chain pins by the neighbour's BUFx2 or weaker.
-[[timing.port]]
-name = "*"
-driver = "BUFx8_ASAP7_75t_R"
-load_ff = 4
-
 # Chains in function. East registers clock about 20 ps after the tile mean and west registers about
 # at it. Each side of a hop between abutting tiles gets half of 943 - 28 - 40 ps.
 [[timing.port]]
 name = "job_*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["func"]
 input_ns = [0.020, 0.457]
 output_ns = [0.0, 0.457]
 
 [[timing.port]]
 name = "res_*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["func"]
 input_ns = [0.020, 0.457]
 output_ns = [0.0, 0.457]
 
 [[timing.port]]
 name = "ctl_*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["func"]
 input_ns = [0.020, 0.457]
 output_ns = [0.0, 0.457]
 
 [[timing.port]]
 name = "scan_in*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["func"]
 input_ns = [0.020, 0.615]
 
 [[timing.port]]
 name = "scan_out*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["func"]
 output_ns = [0.0, 0.300]
 
 # Scan enable passes through the tile: arrival, passage and departure get a third each
 [[timing.port]]
 name = "scan_en_*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["func"]
 input_ns = [0.0, 0.305]
 output_ns = [0.0, 0.305]
@@ -63,40 +50,45 @@ output_ns = [0.0, 0.305]
 # The same shares of the 10 ns shift period
 [[timing.port]]
 name = "job_*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["shift"]
 input_ns = [0.020, 4.966]
 output_ns = [0.0, 4.966]
 
 [[timing.port]]
 name = "res_*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["shift"]
 input_ns = [0.020, 4.966]
 output_ns = [0.0, 4.966]
 
 [[timing.port]]
 name = "ctl_*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["shift"]
 input_ns = [0.020, 4.966]
 output_ns = [0.0, 4.966]
 
 [[timing.port]]
 name = "scan_in*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["shift"]
 input_ns = [0.020, 5.144]
 
 [[timing.port]]
 name = "scan_out*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["shift"]
 output_ns = [0.0, 4.828]
 
 [[timing.port]]
 name = "scan_en_*"
-driver = "BUFx2_ASAP7_75t_R"
 modes = ["shift"]
 input_ns = [0.0, 3.324]
 output_ns = [0.0, 3.324]
+
+# The clock pin is driven by a leaf of the top's tile tree, a BUFx12f, and is budgeted with a BUFx8
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+# Every other port: the driver and load of the neighbouring tile
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -14,10 +14,11 @@ sdc = ["constraints/tiler_shift.sdc"]
 [timing]
 max_delay_ns = 1.886
 
-# Scan ports in functional mode: the budgets of the intake edge (scan_en, scan_in)
-# and of the coverage edge (scan_out) where they stand
+# Scan ports in functional mode: the intake edge's budget for scan_en and scan_in, and for
+# scan_out what a tile's scan output budget leaves, since the tile rows' chains end on a
+# lockup latch that opens on the falling edge
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.470]
+output_ns = [0.0, 0.300]

@@ -121,3 +121,17 @@ tile-scan: $(TILE_VIEW_STAMP)
 tile-scan-bad: $(TILE_VIEW_STAMP)
 	scripts/scan_shift_sim.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb --break-chain 3 \
 	  --out $(PROJECT_ROOT)/build/scan_sim/lane_tile/broken_chain_3
+
+# Measure the tile's insertion delay, skew, edge offsets and SLVT share on the routed tile
+tile-clock-report:
+	mkdir -p $(PROJECT_ROOT)/build/clock_report
+	CLOCK_LEVEL=tile CLOCK_ODB=$(TILE_RESULTS)/6_final.odb CLOCK_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  openroad -exit -no_splash -threads 3 -log $(PROJECT_ROOT)/build/clock_report/tile.log \
+	  $(PROJECT_ROOT)/scripts/clock_report.tcl
+
+# Show the clock report rejecting a tile without its clock tree
+tile-clock-report-bad:
+	mkdir -p $(PROJECT_ROOT)/build/clock_report
+	CLOCK_LEVEL=tile CLOCK_ODB=$(TILE_RESULTS)/3_place.odb \
+	  openroad -exit -no_splash -threads 3 -log $(PROJECT_ROOT)/build/clock_report/tile_bad.log \
+	  $(PROJECT_ROOT)/scripts/clock_report.tcl

@@ -105,6 +105,25 @@ foreach members $cleaned {
   lappend ordered_chains [move_behind_first_stage $members]
 }
 
+# Remove a net whose only remaining pins are tie cell outputs, with those tie cells
+proc drop_unloaded_ties { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      lappend ties [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  foreach tie $ties {
+    odb::dbInst_destroy $tie
+  }
+  odb::dbNet_destroy $net
+}
+
 # Stitch each chain from its scan input to its scan output
 set lockup_master "NULL"
 if { $lockup_master_name != "" } {
@@ -136,30 +155,30 @@ foreach chain $chains members $ordered_chains {
     lappend names [$inst getName]
   }
 
-  # Give the scan output a net of its own, and drop a tie cell left without loads
-  set old_net [$scan_out getNet]
-  if { $old_net != "NULL" } {
-    $scan_out disconnect
-    if { [llength [$old_net getBTerms]] == 0 } {
-      set loads 0
-      set ties {}
-      foreach iterm [$old_net getITerms] {
-        if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
-          lappend ties [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if { $loads == 0 } {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old_net
+  # Find the port buffer that placement put on the scan output, and drop the tie cell that drove it
+  set port_buffer "NULL"
+  set port_net [$scan_out getNet]
+  if { $port_net != "NULL" } {
+    foreach iterm [$port_net getITerms] {
+      if { [$iterm isOutputSignal] && [[$iterm getInst] findITerm A] != "NULL" } {
+        set port_buffer [$iterm getInst]
       }
     }
   }
-  set out_net [odb::dbNet_create $block "scan_chain_out_$index"]
-  $scan_out connect $out_net
+  if { $port_buffer != "NULL" } {
+    set tie_net [[$port_buffer findITerm A] getNet]
+    [$port_buffer findITerm A] disconnect
+    drop_unloaded_ties $tie_net
+    set out_net [odb::dbNet_create $block "scan_chain_out_$index"]
+    [$port_buffer findITerm A] connect $out_net
+  } else {
+    if { $port_net != "NULL" } {
+      $scan_out disconnect
+      drop_unloaded_ties $port_net
+    }
+    set out_net [odb::dbNet_create $block "scan_chain_out_$index"]
+    $scan_out connect $out_net
+  }
 
   # Drive the output through a lockup latch that opens while the clock is low
   # Launch in the next tile then comes half a period after capture here, which covers the skew between tiles.
@@ -172,6 +191,10 @@ foreach chain $chains members $ordered_chains {
     $latch setLocation {*}[$last getLocation]
     $latch setPlacementStatus PLACED
     lappend names [$latch getName]
+  } elseif { $port_buffer != "NULL" } {
+    [$port_buffer findITerm A] disconnect
+    odb::dbNet_destroy $out_net
+    [$port_buffer findITerm A] connect $previous_net
   } else {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous_net

@@ -2,16 +2,19 @@
 
 # Clock tree
 # The tile tree is built by script and the tree builder makes only the register
-# tree. Repair waits until the register tree is delayed to meet the tile flops.
+# trees. Repair waits until those are delayed to meet the tile flops.
 export CONSTRAINTS_SDC  = $(SDC_FILE)
 export PRE_CTS_TCL      = $(TILER_ROOT)/flow/tiler/clock_tree.tcl
 export CTS_CLOCK_LAYER  = M5
-export TILE_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export TILE_TREE_BUFFER = BUFx16f_ASAP7_75t_L
 export TILE_TREE_SPACING = 100
-export CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TILE_TREE_RISE_BUFFERS = 1
+export CTS_BUF_LIST     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_R
-export REGISTER_TREE_CAP_PS = 400
+export REGISTER_DELAY_STEP_PS = 20
+export AXI_MATCHED_REGISTERS = u_clock_div/* scissor_core* u_counters/snapshot* u_counters/u_snapshot_gate/*
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS    = 1
 export POST_CTS_TCL     = $(TILER_ROOT)/flow/tiler/post_cts.tcl
 
 # Final report

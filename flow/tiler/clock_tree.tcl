@@ -53,19 +53,6 @@ proc pin_center { iterm } {
     [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-# Take the SRAM clock pins off the tree
-# The tree builder would put them on a macro tree of their own, clocked well ahead of
-# the registers around them, so they are hung on the register tree's leaves afterwards.
-set ::sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if { [$master isBlock] && [$master getName] != "lane_tile" } {
-    lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
-  }
-}
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
-
 # Collect the tile clock pins by row, west to east
 set rows [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -80,8 +67,10 @@ if { [llength $row_bottoms] != 2 } {
   error "expected two tile rows, found [llength $row_bottoms]"
 }
 
-# Split the port into the tile tree and the register tree
-# Both roots stand next to the port, so the two trees share only the port's wire.
+# Split the port into the tile tree and two register trees
+# The AXI tree holds the clock divider's gate and the core-side registers that the AXI
+# side reads, so that they stand on branches of matched latency. The core tree holds
+# the rest of the top's registers at both ends.
 set channel_height [expr { floor($::env(CHANNEL_WIDTH) / [ord::dbu_to_microns $row_height] + 1e-6) * [ord::dbu_to_microns $row_height] }]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set south_y [expr { $core_bottom + $channel_height / 2 - [ord::dbu_to_microns $row_height] / 2 }]
@@ -95,13 +84,24 @@ dict for {bottom entries} $rows {
 foreach iterm $tile_pins {
   $iterm disconnect
 }
-set register_root [tree_buffer clock_register_root $port_x [expr { $core_bottom + 1 }] $clock_net]
+set sinks [$clock_net getITerms]
+set axi_root [tree_buffer clock_axi_root $port_x [expr { $core_bottom + 1 }] $clock_net]
+set core_root [tree_buffer clock_core_root [expr { $port_x - 2 }] [expr { $core_bottom + 1 }] $clock_net]
 set tile_root [tree_buffer clock_tile_root [expr { $port_x + 2 }] [expr { $core_bottom + 1 }] $clock_net]
-set ::register_root_net [output_net $register_root]
-foreach iterm [$clock_net getITerms] {
+set ::register_root_nets [list [[output_net $axi_root] getName] [[output_net $core_root] getName]]
+foreach iterm $sinks {
   set inst [$iterm getInst]
-  if { $inst != $register_root && $inst != $tile_root } {
-    move_load $iterm $::register_root_net
+  set name [$inst getName]
+  set axi_matched 0
+  foreach pattern $::env(AXI_MATCHED_REGISTERS) {
+    if { [string match $pattern $name] } {
+      set axi_matched 1
+    }
+  }
+  if { $axi_matched } {
+    move_load $iterm [output_net $axi_root]
+  } else {
+    move_load $iterm [output_net $core_root]
   }
 }
 
@@ -141,9 +141,16 @@ set join_x [expr { ([lindex $level_nodes 0 0] + [lindex $level_nodes 1 0]) / 2 }
 set join_net [odb::dbNet_create $block clock_tile_join_in]
 $join_net setSigType CLOCK
 set join [tree_buffer clock_tile_join $join_x $south_y $join_net]
-foreach node $level_nodes {
-  move_load [lindex $node 2] [output_net $join]
+
+# Give the lower row's branch buffers in place of the upper row's rise over the lower row
+# The rise cannot hold repeaters, since it crosses the tiles, so its delay is matched by
+# buffers of the same kind beside the join.
+set lower_net [output_net $join]
+for { set stage 1 } { $stage <= $::env(TILE_TREE_RISE_BUFFERS) } { incr stage } {
+  set lower_net [output_net [tree_buffer clock_tile_rise_match_$stage [expr { $join_x + 2 * $stage }] $south_y $lower_net]]
 }
+move_load [lindex $level_nodes 0 2] $lower_net
+move_load [lindex $level_nodes 1 2] [output_net $join]
 
 # Run the trunk east along the south channel to the join
 set spacing $::env(TILE_TREE_SPACING)
@@ -155,15 +162,17 @@ for { set stage 1 } { $stage < $stages } { incr stage } {
   set previous [output_net [tree_buffer clock_tile_trunk_$stage $x $south_y $previous]]
 }
 move_load [$join findITerm A] $previous
+
 puts [format "Clock tree: tile tree of %d pins, trunk of %d buffers to x %.1f um" [llength $tile_pins] $stages $join_x]
 
 # Give the tree builder the register tree and the gated nets below it
-set tree_nets [list [$::register_root_net getName]]
+set tree_nets $::register_root_nets
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
+# The tree builder splits its net list on spaces and looks each name up as the database spells it.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "] \
   -buf_list $::env(CTS_BUF_LIST)]
 puts "Clock tree: register tree on [llength $tree_nets] nets"

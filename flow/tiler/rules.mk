@@ -143,3 +143,40 @@ tiler-scan: $(TILER_WORK)/final.stamp
 tiler-scan-bad: $(TILER_WORK)/final.stamp
 	scripts/scan_shift_sim.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb --top $(TILER_RESULTS)/6_final.odb \
 	  --break-chain 17 --out $(PROJECT_ROOT)/build/scan_sim/tiler/broken_chain_17
+
+# Measure the top's insertion delays, skew, SLVT share and utilization on the routed top
+tiler-clock-report:
+	mkdir -p $(PROJECT_ROOT)/build/clock_report
+	CLOCK_LEVEL=top CLOCK_ODB=$(TILER_RESULTS)/6_final.odb CLOCK_SPEF=$(TILER_RESULTS)/6_final.spef \
+	  openroad -exit -no_splash -threads 3 -log $(PROJECT_ROOT)/build/clock_report/top.log \
+	  $(PROJECT_ROOT)/scripts/clock_report.tcl
+
+# Show the clock report rejecting a top without its clock tree
+tiler-clock-report-bad:
+	mkdir -p $(PROJECT_ROOT)/build/clock_report
+	CLOCK_LEVEL=top CLOCK_ODB=$(TILER_RESULTS)/3_place.odb \
+	  openroad -exit -no_splash -threads 3 -log $(PROJECT_ROOT)/build/clock_report/top_bad.log \
+	  $(PROJECT_ROOT)/scripts/clock_report.tcl
+
+# Flat timing across both levels against the top on the tile's models, at SS and FF
+FLAT_INPUTS = TOP_NETLIST=$(PROJECT_ROOT)/build/signoff/tiler/layout/final.v \
+  TILE_NETLIST=$(PROJECT_ROOT)/build/signoff/lane_tile/layout/final.v
+flat-timing:
+	mkdir -p $(PROJECT_ROOT)/build/flat_timing
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner FLAT_VIEW=flat $(FLAT_INPUTS) TOP_SPEF=$(PROJECT_ROOT)/build/signoff/tiler/parasitics/$$corner.spef \
+	    TILE_SPEF=$(PROJECT_ROOT)/build/signoff/lane_tile/parasitics/$$corner.spef \
+	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/$${corner}_flat.log || exit 1; \
+	  FLAT_CORNER=$$corner FLAT_VIEW=model $(FLAT_INPUTS) TOP_SPEF=$(PROJECT_ROOT)/build/signoff/tiler/parasitics/$$corner.spef \
+	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log || exit 1; \
+	  grep -q "^Flat timing: PASS" $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log || exit 1; \
+	done
+
+# Show the comparison rejecting the slow model timed at the fast corner
+flat-timing-bad:
+	mkdir -p $(PROJECT_ROOT)/build/flat_timing/bad
+	cp $(PROJECT_ROOT)/build/flat_timing/FF_model.txt $(PROJECT_ROOT)/build/flat_timing/bad/FF_flat.txt
+	FLAT_CORNER=FF FLAT_VIEW=model FLAT_OUT=$(PROJECT_ROOT)/build/flat_timing/bad TILE_MODEL=$(TILE_VIEWS)/lane_tile_slow.lib \
+	  $(FLAT_INPUTS) TOP_SPEF=$(PROJECT_ROOT)/build/signoff/tiler/parasitics/FF.spef \
+	  sta -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/bad/FF_model.log
+	grep -q "^Flat timing: PASS" $(PROJECT_ROOT)/build/flat_timing/bad/FF_model.log
