@@ -53,6 +53,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Stitch the chains once global placement has given every flop its place
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAIN_FIRST = 0
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_CHAIN_COUNT = 8
 export SCAN_COLUMN_WIDTH = 4
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R

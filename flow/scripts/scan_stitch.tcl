@@ -172,12 +172,20 @@ foreach chain $chains members $ordered_chains {
     set out_net [odb::dbNet_create $block "scan_chain_out_$index"]
     [$port_buffer findITerm A] connect $out_net
   } else {
+    # Give the port a buffer of its own, since placement put none on a tied output
     if { $port_net != "NULL" } {
       $scan_out disconnect
       drop_unloaded_ties $port_net
     }
+    set port_net [odb::dbNet_create $block "scan_out_$index"]
+    $scan_out connect $port_net
+    set port_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_PORT_BUFFER)] "scan_out_buffer_$index"]
+    [$port_buffer findITerm Y] connect $port_net
+    set pin_box [$scan_out getBBox]
+    $port_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $port_buffer setPlacementStatus PLACED
     set out_net [odb::dbNet_create $block "scan_chain_out_$index"]
-    $scan_out connect $out_net
+    [$port_buffer findITerm A] connect $out_net
   }
 
   # Drive the output through a lockup latch that opens while the clock is low
@@ -191,16 +199,10 @@ foreach chain $chains members $ordered_chains {
     $latch setLocation {*}[$last getLocation]
     $latch setPlacementStatus PLACED
     lappend names [$latch getName]
-  } elseif { $port_buffer != "NULL" } {
+  } else {
     [$port_buffer findITerm A] disconnect
     odb::dbNet_destroy $out_net
     [$port_buffer findITerm A] connect $previous_net
-  } else {
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[$last getLocation]
-    $buffer setPlacementStatus PLACED
   }
   lappend report_lines "chain $index [llength $members] flops scan_in\[$index\] to scan_out\[$index\]"
   foreach name $names {

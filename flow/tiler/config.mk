@@ -53,6 +53,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tiler/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAIN_FIRST = 16
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_CHAIN_COUNT = 4
 export SCAN_COLUMN_WIDTH = 8
 export PDN_TCL          = $(PROJECT_ROOT)/flow/tiler/pdn.tcl
