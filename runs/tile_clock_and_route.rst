@@ -117,13 +117,26 @@ this database (commit ``d5e1ab2``):
    * - DRC, router violations
      - 0, 0
 
-Two of the three misses were the project's own. The stitch script had taken
+Two of the three misses were the project's own, and the second run (tile-r02)
+fixed one of them. The sign-off of tile-r02 (built from commit ``2822d5d``,
+with the figures above unchanged to the last digit) ended
+``SIGNOFF FAIL lane_tile (not signed off): 25 passed; failed: electrical``,
+and wrote the first record to ``runs/signoff.csv``. The clock report on it
+(``make tile-clock-report``) read 196.3 ps of insertion at the latest
+register (limit 200), 41.8 ps of skew, west registers 4.3 ps before the mean
+and east registers 21.3 ps after it, and 4.5% SLVT cells.
+
+The misses were these. The stitch script had taken
 each ``scan_out`` off the port buffer that placement had put there and left
 that buffer unconnected, so the lockup latch drove the port directly. The
-script now feeds the latch into the existing port buffer. In the timing
+script in tile-r02 looked for that port buffer, but a tied output gets none,
+so the latch still drove the port. Commit ``904d50a`` adds a BUFx2 at each such
+port; no routed tile has been built from it yet, so the miss stands in
+``signoff/pending``. In the timing
 configuration the ``"*"`` entry stood first, so its BUFx8 driver bound every
 port; the clock now has an entry of its own ahead of ``"*"``, which gives
 the other ports their BUFx2. The record needs a first run with
-``--record``. The layout picture below is this run's.
+``--record``, which tile-r02 had. The layout picture below is tile-r01's,
+which tile-r02 matches.
 
 .. image:: tile_route_01.png

@@ -29,6 +29,27 @@ def load_block(args):
     return db.getChip().getBlock()
 
 
+def same_cell(master, cell):
+    """True if the master is the cell in any threshold-voltage flavour, since repair swaps them."""
+    return re.sub(r"_ASAP7_75t_\w+$", "", master) == re.sub(r"_ASAP7_75t_\w+$", "", cell)
+
+
+def loads_through_buffers(net, depth=4):
+    """Input pins on the net and behind any buffers that repair put on it."""
+    loads = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith("BUF") and depth > 0:
+            output = inst.findITerm("Y").getNet()
+            if output is not None:
+                loads.extend(loads_through_buffers(output, depth - 1))
+        else:
+            loads.append(iterm)
+    return loads
+
+
 def reaches_port(net, port_name):
     """True if the net drives the port directly or through one port buffer."""
     if port_name in [bterm.getName() for bterm in net.getBTerms()]:
@@ -211,7 +232,7 @@ def main():
         length = 0
         ending = None
         while True:
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            loads = loads_through_buffers(net)
             scan_loads = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI"]
             if len(scan_loads) > 1:
                 broken.append(f"{index}: net {net.getName()} feeds {len(scan_loads)} SI pins")
@@ -228,7 +249,7 @@ def main():
                     broken.append(f"{index}: {inst.getName()} has no QN net")
                     break
                 continue
-            latches = [iterm for iterm in loads if iterm.getInst().getMaster().getName() == lockup
+            latches = [iterm for iterm in loads if same_cell(iterm.getInst().getMaster().getName(), lockup)
                        and iterm.getMTerm().getName() == "D"]
             if len(latches) == 1:
                 ending = latches[0].getInst()
