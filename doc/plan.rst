@@ -186,15 +186,17 @@ root buffer stands next to the ``clk`` port, and a trunk of buffers about
 the rows. From the join, each row is reached by a binary tree whose nodes
 stand in the channel below the row, midway between the two halves they feed,
 so every tile pin is behind the same number of buffers and the same length of
-wire, but for the middle channel's rise between the rows. A second root
-buffer next to the port drives the register tree, which the tree builder
-makes for the top's own registers and clock gates. The SRAM clock pins are
-taken off the tree before it is built and hung on the nearest ungated leaf
-afterwards, because the tree builder would give them a macro tree of their
-own. A chain of delay buffers at the register root then brings the top's
-registers to the mean latency of the tile flops (tile pin latency plus the
-tile's own mean insertion, which the tile's views carry), but no later than
-400 ps, since the ``axi_clk`` registers hang on the same tree.
+wire. The upper row's branch rises over the lower row, where no buffer can
+stand, and the lower row's branch gets one buffer beside the join instead.
+Two more root buffers next to the port drive the register trees, which the
+tree builder makes: the AXI tree, with the clock divider's gate and the
+core-side scissor capture and counter snapshot registers, and the core tree,
+with the rest of the top's registers and the SRAMs. Chains of delay buffers
+at the two roots then bring the AXI tree to 400 ps, just under the divided
+clock's cap, and the core tree to 150 ps before the mean latency of the tile
+flops (tile pin latency plus the tile's own mean insertion, which the tile's
+views carry). The core tree cannot match the tile flops without opening a gap
+of the same size to the AXI tree, whose registers exchange data with it.
 
 Port budgets count from the mean clock arrival at each interface's port
 registers. At SS with 28 ps of setup uncertainty, an intake input with 380 ps

@@ -159,3 +159,73 @@ tree and routing.
      -
      - 12 of 12 runs; 999.4 records per 1000 cycles; mutants 26 of 30 and 16 of 20
      - bench_and_mutants
+   * - bench-03
+     - tiler
+     - bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - 12 runs with a full-reservation phase; mutants 27 of 30 and 16 of 20; lines and branches 100%
+     - bench_and_mutants
+   * - tile-p10
+     - lane_tile
+     - detailed placement, scan stitched
+     - -2.6
+     - -16.5
+     -
+     -
+     -
+     - 4,947 flops in 8 chains
+     - tile_clock_and_route
+   * - tile-c01
+     - lane_tile
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - mean latency 337 ps at SS, over 200
+     - tile_clock_and_route
+   * - tile-c02
+     - lane_tile
+     - clock tree
+     - -43.2 before repair
+     -
+     - -56.3 at FF before repair
+     -
+     -
+     - mean latency 199 ps, west registers late
+     - tile_clock_and_route
+   * - tile-c03
+     - lane_tile
+     - clock tree and repair
+     - +39.6 (estimate)
+     - 0
+     - +9.9 (estimate)
+     -
+     -
+     - 3,165 hold buffers
+     - tile_clock_and_route
+   * - tile-r01
+     - lane_tile
+     - GDS, sign-off
+     - +39.2
+     - 0
+     - +6.7 at FF
+     - 0
+     - 0
+     - 35,429 placed cells, 63.1%
+     - tile_clock_and_route
+   * - tile-r02
+     - lane_tile
+     - GDS, sign-off with record
+     - +39.2
+     - 0
+     - +6.7 at FF
+     - 0
+     - 0
+     - 25 checks passed, electrical failed
+     - tile_clock_and_route

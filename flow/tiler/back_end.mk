@@ -12,6 +12,9 @@ export TILE_TREE_RISE_BUFFERS = 1
 export CTS_BUF_LIST     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export REGISTER_DELAY_STEP_PS = 20
+export REGISTER_EARLY_PS = 150
+export AXI_TREE_CAP_PS = 420
+export TNS_END_PERCENT = 10
 export AXI_MATCHED_REGISTERS = u_clock_div/* scissor_core* u_counters/snapshot* u_counters/u_snapshot_gate/*
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS    = 1
@@ -20,3 +23,7 @@ export POST_CTS_TCL     = $(TILER_ROOT)/flow/tiler/post_cts.tcl
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TILER_ROOT)/flow/tiler/final_rc.tcl
+
+# Global route
+# Its own timing repair would add the deferred hold buffers, so it is skipped here.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -53,6 +53,35 @@ proc pin_center { iterm } {
     [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
+# Take out the buffers that placement repair put on the clock net
+# Repair treats the ideal clock as a long wire and strings buffers along it, which
+# the tree built here replaces.
+set removed 1
+set placement_buffers 0
+while { $removed } {
+  set removed 0
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if { [$load isInputSignal] } {
+        move_load $load $clock_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+      odb::dbNet_destroy $output
+    }
+    incr placement_buffers
+    set removed 1
+    break
+  }
+}
+puts "Clock tree: $placement_buffers placement buffers taken off the clock net"
+
 # Collect the tile clock pins by row, west to east
 set rows [dict create]
 foreach iterm [$clock_net getITerms] {

@@ -5,6 +5,16 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source /opt/signoff/sdc.tcl
 
+# Hold the clock gates' test enables as sign-off does
+# The scan enable is left free in the flow so that the shift paths get hold repair, but
+# its gating checks at the clock gates hold only in the shift mode, where every gate is
+# open, and would otherwise steer the repair.
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set_case_analysis 0 [get_pins [$inst getName]/SE]
+  }
+}
+
 # Follow a clock net up to a register root, through buffers and clock gates
 proc clock_root { net gated_name } {
   upvar $gated_name gated
@@ -80,17 +90,20 @@ set channel [open $insertion_file]
 set tile_insertion [string trim [read $channel]]
 close $channel
 
-# Delay the core register tree to the tile flops' mean latency
-# The tile flops would otherwise clock after the top's own registers. The AXI tree is
-# left as built, under the divided clock's cap.
+# Delay the register trees toward the tile flops
+# The tile flops clock after the top's own registers. The core tree is brought to
+# REGISTER_EARLY_PS before their mean latency, which the paths into the first tiles
+# and out of the last ones share, and the AXI tree to its cap less one step, so that
+# the skew between the two register trees stays small.
 lassign [tile_pin_latency] pin_mean pin_min pin_max
-set target [expr { $pin_mean + $tile_insertion }]
-set means [register_latency]
-puts [format "Clock tree: tile pins %.1f ps (%.1f to %.1f), tile flops %.1f ps" $pin_mean $pin_min $pin_max $target]
-dict for {root mean} $means {
+set tile_flops [expr { $pin_mean + $tile_insertion }]
+puts [format "Clock tree: tile pins %.1f ps (%.1f to %.1f), tile flops %.1f ps" $pin_mean $pin_min $pin_max $tile_flops]
+dict for {root mean} [register_latency] {
   puts [format "Clock tree: %s registers at %.1f ps" $root $mean]
 }
-foreach root_name {clock_core_root} {
+set targets [dict create clock_core_root [expr { $tile_flops - $::env(REGISTER_EARLY_PS) }] \
+  clock_axi_root [expr { $::env(AXI_TREE_CAP_PS) - $::env(REGISTER_DELAY_STEP_PS) }]]
+dict for {root_name target} $targets {
   set root_net [[[$block findInst $root_name] findITerm Y] getNet]
   set added 0
   while { [dict get [register_latency] [$root_net getName]] < $target - $::env(REGISTER_DELAY_STEP_PS) / 2.0 } {
@@ -105,16 +118,18 @@ foreach root_name {clock_core_root} {
       error "$root_name not delayed to its target after 40 buffers"
     }
   }
-  puts [format "Clock tree: %d delay buffers ahead of %s, registers at %.1f ps" $added $root_name \
-    [dict get [register_latency] [$root_net getName]]]
+  puts [format "Clock tree: %d delay buffers ahead of %s, registers at %.1f ps against %.1f ps" $added $root_name \
+    [dict get [register_latency] [$root_net getName]] $target]
 }
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair and legalize
-repair_timing_helper
+# Repair setup and legalize
+# Hold is left to a repair on the routed database, because the skews between the tile
+# tree and the register trees call for thousands of hold buffers here.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
