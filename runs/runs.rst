@@ -229,3 +229,53 @@ tree and routing.
      - 0
      - 25 checks passed, electrical failed
      - tile_clock_and_route
+   * - top-p06
+     - tiler
+     - detailed placement, scan stitched
+     - -19.1
+     - -92
+     -
+     -
+     -
+     - 7,543 flops in 4 chains
+     - top_clock_tree
+   * - top-c01
+     - tiler
+     - clock tree, before repair
+     - -2,167
+     -
+     - -2,555
+     -
+     -
+     - one register tree, 613 ps
+     - top_clock_tree
+   * - top-c02
+     - tiler
+     - clock tree, before repair
+     - -449
+     -
+     - -674
+     -
+     -
+     - tile pins 647 ps
+     - top_clock_tree
+   * - top-c03
+     - tiler
+     - clock tree, before repair
+     - -350
+     -
+     - -520
+     -
+     -
+     - tile pins 470 ps
+     - top_clock_tree
+   * - top-c04
+     - tiler
+     - clock tree, setup repair, hold repair stopped
+     - -286
+     - -92,000
+     - -387
+     -
+     -
+     - 5,895 hold endpoints
+     - top_clock_tree
