@@ -250,3 +250,12 @@ first flop of the next tile's chain the rest of the period.
 The scan enable is held by case analysis only at sign-off. In the flow it is
 timed at the functional clock, so that its tree to every scan flop and clock
 gate is buffered and the shift paths get hold repair.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``dc07a4d``, the last commit that changed
+``rtl/``, and the freeze was declared at commit ``2787256``, after the first
+routed lane tile and the top's clock trees had run on it. A later RTL change
+needs a reason from a report, a review or a failing test, and goes through
+the same bench, mutant, coverage and sign-off runs.
