@@ -279,3 +279,13 @@ tree and routing.
      -
      - 5,895 hold endpoints
      - top_clock_tree
+   * - top-c05
+     - tiler
+     - clock tree, setup repair; global route stopped at pin access
+     - -285.7
+     -
+     - -413.5
+     -
+     -
+     - tile pins 476 ps, registers 322 to 1,114 ps
+     - top_clock_tree

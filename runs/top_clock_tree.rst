@@ -81,6 +81,47 @@ clock 150 ps after the east end. After 1,590 iterations hold repair had
 inserted 4,147 buffers without moving the worst endpoint, and the run was
 stopped. Hold repair now waits for the routed database.
 
+Top-c05 is top-c04 with setup repair alone (commit ``2787256``). It ended at
+-285.7 ps of setup and -413.5 ps of hold, estimated after placement. The
+project's clock report on its database (``scripts/clock_report.tcl`` with
+clock wires estimated on M5, as the flow does) read:
+
+.. code-block:: text
+
+    clk to tile clock pin, worst (ps)                     475.9       <= 395  FAIL
+    tile clock pins, spread (ps)                           11.6        <= 15  PASS
+    clk to any flop, worst (ps)                          1114.4       <= 595  FAIL
+    skew over top registers and tile flops (ps)           792.2       <= 100  FAIL
+    clk to axi_clk register, worst (ps)                   501.0       <= 420  FAIL
+    scissor capture mean less axi_clk mean (ps)          -174.3   -30 to +30  FAIL
+    counter snapshot mean less axi_clk mean (ps)          -92.9   -30 to +30  FAIL
+    SLVT share of standard cells (%)                       0.00        <= 28  PASS
+    utilization, cells and macros over core (%)            79.6               reported
+
+The top's registers spread from 322 to 1,114 ps: the core tree spans both
+ends of the die from one root, and its east leaves come 600 ps after its
+west ones. The ``axi_clk`` registers sit behind the divider's clock gate and
+a subtree of their own, about 100 ps after the scissor and snapshot
+registers on the same root. The early sign-off on this database
+(``signoff run signoff/tiler.toml --early``) passed its 5 checks, among them
+``sdc`` (22 of 22) and ``exceptions``.
+
+Global routing of top-c05 stopped at pin access::
+
+    [ERROR DRT-0073] No access point for g_row\[0\].g_col\[3\].u_lane_tile/clk (lane_tile).
+
+All eight clock pins of the lower row failed and none of the upper row's.
+The two rows have the same LEF and x positions. The upper row was moved onto
+the tracks by ``place_macro``, and its bottom edge is 112.512 um above the
+lower row's, which is not a multiple of the 0.144 um M4 pitch, so the rows
+stand differently against the track grid. That is the likely cause; it is
+not confirmed. The abstract also blocks M1 to M6 over the whole tile, the
+clock pin included, so the router can reach the pin only from outside the
+tile's edge.
+
+The scan shift simulation of the top's chains on this database, with the
+routed tile's netlist in all 16 places, is recorded in the README.
+
 What is open
 ------------
 

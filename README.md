@@ -4,7 +4,7 @@ Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record
 
 ![Routed lane tile, run tile-r01: 78.9 x 102.6 um, M1 to M6](runs/tile_route_01.png)
 
-The block is **not signed off**. The lane tile is routed, streamed and through the full sign-off run, with one miss left (its scan outputs have no port buffers). The top level has its scan chains and clock trees, and its routing and sign-off are open (see Status).
+The block is **not signed off**. The lane tile is routed, streamed and through the full sign-off run, with one miss left (its scan outputs have no port buffers). The top level has its scan chains and clock trees, but its global routing stops at the clock pins of the lower tile row, so it has no routed database, GDS or full sign-off run yet (see Status).
 
 ## Targets and results
 
@@ -20,9 +20,12 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r02` w
 | Tile edge registers | west early, east late, within 30 ps of the mean | west -4.3 ps, east +21.3 ps | tile-r02, `make tile-clock-report` |
 | Tile static IR drop | the tile's 0.5% share of 2% | 0.40% (2.5 mV) | tile-r02 |
 | Tile DRC, LVS, router violations | none | 0, clean, 0 | tile-r02 |
-| SLVT share | at most 28% of cells | 4.5% in the tile; top not measured | tile-r02 |
+| SLVT share | at most 28% of cells | 4.5% in the tile, 0% in the top | tile-r02, top-c05 |
 | Top setup slack after placement, SS, ideal clock | at least -47 ps | -19.1 ps (TNS -92 ps) | top-p06 |
-| Top insertion to tile flops, skew, divided clock | 595 ps, 100 ps, 420 ps | tile clock pins 470 ps (matched within 12 ps), tile flops about 639 ps, estimated after the tree | top-c04 |
+| Top insertion to tile pins, spread | 395 ps, 15 ps | 476 ps, 11.6 ps (estimate after the tree) | top-c05, `scripts/clock_report.tcl` |
+| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 1,114 ps, 792 ps, 501 ps (estimate after the tree) | top-c05, `scripts/clock_report.tcl` |
+| Top setup and hold after the tree, SS / FF, estimate | at least 0 | -285.7 ps, -413.5 ps (hold repair deferred) | top-c05 |
+| Top utilization | | 79.6% of the core, macros included | top-c05 |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-03, tile-r02 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | bench-03, tile-r02 |
@@ -40,7 +43,7 @@ Closed:
 
 - The specification, plan and review table are in [doc/](doc/), and every review finding names the test or run that covers it.
 - The RTL is complete at full size with 16 lanes. The bench passes all 12 runs, coverage is 100% of lines and branches at both levels, and CI runs coverage with the bench and mutants.
-- Scan: eight location-ordered chains in each tile with a lockup latch at each scan output, four chains of the top's own flops, and `scan_en` passed through each tile. `make tile-scan` shifts a pattern through every tile chain in simulation and fails on a broken chain.
+- Scan: eight location-ordered chains in each tile with a lockup latch at each scan output, four chains of the top's own flops, and `scan_en` passed through each tile. `scripts/scan_shift_sim.sh` shifted a pattern through all 8 chains of the routed tile's netlist (tile-r02), and through all 20 chains of the top after its clock tree (top-c05, with tile-r02's netlist in all 16 places: 16 chains of 4,944 flops through eight tiles and 4 of 1,885 or 1,886 flops), in 304 s. It fails on a tile with one chain broken (in CI).
 - The lane tile is routed to GDS with its own clock tree and has LEF and Liberty views at SS, TT and FF written one corner a session. Its sign-off (tile-r02) passes 25 checks, among them setup and hold in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation and power.
 - `make four-state` runs the top RTL in Icarus with all registers unknown at start and finds no control output unknown after reset; it fails when one register's reset is removed.
 - `make tile-clock-report` measures the tile's insertion, skew, edge offsets and SLVT share, and fails on a tile without its tree.
@@ -48,7 +51,7 @@ Closed:
 Open:
 
 - Lane tile: `electrical/port_buffers` fails in tile-r02, because the eight scan outputs are driven by their lockup latches with no buffer. Commit `904d50a` adds the buffers, and no routed tile has been built from it yet. The row stands in `signoff/pending`.
-- Top level: the clock trees are built, but after the tree the setup slack is about -286 ps (paths from `in_valid` into the PRIMS_ACCEPTED counter, and tile-to-east-end paths) and hold misses reach about -390 ps on 5,900 endpoints, from the skew between the AXI tree (400 ps), the core tree (about 490 ps) and the tile flops (about 640 ps). Hold repair is deferred to the routed database. The tile tree reaches the tile pins in 470 ps, over the plan's 395 ps, so the block insertion target of 595 ps is missed by about 45 ps. Routing, GDS, the top's sign-off, the top's scan shift simulation, the top clock report and flat timing have not run yet.
+- Top level: the clock trees are built (top-c05), but the tile tree reaches the tile pins in 476 ps against the plan's 395 ps, the top's registers spread from 322 to 1,114 ps, and the AXI registers reach 501 ps against 420. After the tree the setup slack is -285.7 ps (from `in_valid` into the PRIMS_ACCEPTED counter) and the hold slack -413.5 ps on 5,900 endpoints; hold repair is deferred to the routed database. Global routing stops with DRT-0073 on the eight clock pins of the lower tile row (run record "Top level: scan, placement and clock trees"), so the top has no routed database, GDS, full sign-off run, clock report on extracted parasitics, or flat timing yet. These stand in `signoff/pending`.
 - The tile's views disagree with flat timing by 36 to 40 ps on hold at SS in a test top, over the 10 ps limit; the cause is not confirmed.
 - The hand-off views of the top (LEF, Liberty) and the pin-order files are not written.
 - `make signoff` exists but has not run end to end, so its run time is not known.
