@@ -111,13 +111,15 @@ Global routing of top-c05 stopped at pin access::
     [ERROR DRT-0073] No access point for g_row\[0\].g_col\[3\].u_lane_tile/clk (lane_tile).
 
 All eight clock pins of the lower row failed and none of the upper row's.
-The two rows have the same LEF and x positions. The upper row was moved onto
-the tracks by ``place_macro``, and its bottom edge is 112.512 um above the
-lower row's, which is not a multiple of the 0.144 um M4 pitch, so the rows
-stand differently against the track grid. That is the likely cause; it is
-not confirmed. The abstract also blocks M1 to M6 over the whole tile, the
-clock pin included, so the router can reach the pin only from outside the
-tile's edge.
+The two rows have the same LEF and x positions, but stand differently against
+the M4 track grid: the lower row's bottom edge is 112.512 um below the upper
+row's, which is not a multiple of the 0.144 um M4 pitch. That was tested and
+ruled out: ``pin_access`` on a copy of the database with the lower row moved
+up by 0.192 um, onto the upper row's offset, failed on the same eight pins.
+The abstract blocks M1 to M6 over the whole tile, the clock pin included, so
+the router can reach the pin only from outside the tile's edge, and the next
+thing to read is what stands on M4 to M6 in the south channel below the pins
+that the middle channel lacks. The cause is not found.
 
 The scan shift simulation of the top's chains on this database, with the
 routed tile's netlist in all 16 places, is recorded in the README.
@@ -131,3 +133,8 @@ up to 240 ps, far over the 100 ps skew target, because the AXI registers
 must stay under 420 ps while the tile flops come at about 640 ps. A faster
 tile trunk (wider clock wires on M7, stronger buffers) is the first fix to
 try, since every other latency is matched to it.
+
+The picture is top-c05 after its clock tree: the setup store at the west, the
+two tile rows, and the reorder banks at the east.
+
+.. image:: top_cts_05.png
