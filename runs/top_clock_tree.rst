@@ -119,7 +119,11 @@ up by 0.192 um, onto the upper row's offset, failed on the same eight pins.
 The abstract blocks M1 to M6 over the whole tile, the clock pin included, so
 the router can reach the pin only from outside the tile's edge, and the next
 thing to read is what stands on M4 to M6 in the south channel below the pins
-that the middle channel lacks. The cause is not found.
+that the middle channel lacks. Moving the lower row by -0.078, +0.048 or
++1.0 um instead made the upper row's eight pins fail as well (16 in all),
+which suggests that the router derives the access of like instances from one
+of them, and that what blocks it stands around the lower row's pins. The
+cause is not found.
 
 The scan shift simulation of the top's chains on this database, with the
 routed tile's netlist in all 16 places, is recorded in the README.
