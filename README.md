@@ -43,7 +43,7 @@ Closed:
 
 - The specification, plan and review table are in [doc/](doc/), and every review finding names the test or run that covers it.
 - The RTL is complete at full size with 16 lanes. The bench passes all 12 runs, coverage is 100% of lines and branches at both levels, and CI runs coverage with the bench and mutants.
-- Scan: eight location-ordered chains in each tile with a lockup latch at each scan output, four chains of the top's own flops, and `scan_en` passed through each tile. `scripts/scan_shift_sim.sh` shifted a pattern through all 8 chains of the routed tile's netlist (tile-r02), and through all 20 chains of the top after its clock tree (top-c05, with tile-r02's netlist in all 16 places: 16 chains of 4,944 flops through eight tiles and 4 of 1,885 or 1,886 flops), in 304 s. It fails on a tile with one chain broken (in CI).
+- Scan: eight location-ordered chains in each tile with a lockup latch at each scan output, four chains of the top's own flops, and `scan_en` passed through each tile. `scripts/scan_shift_sim.sh` shifted a pattern through all 8 chains of the routed tile's netlist (tile-r02), and through all 20 chains of the top after its clock tree (top-c05, with tile-r02's netlist in all 16 places: 16 chains of 4,944 flops through eight tiles and 4 of 1,885 or 1,886 flops), in 304 s. It fails on a tile with one chain broken (in CI) and on the top with chain 17 broken (19 of 20 chains pass).
 - The lane tile is routed to GDS with its own clock tree and has LEF and Liberty views at SS, TT and FF written one corner a session. Its sign-off (tile-r02) passes 25 checks, among them setup and hold in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation and power.
 - `make four-state` runs the top RTL in Icarus with all registers unknown at start and finds no control output unknown after reset; it fails when one register's reset is removed.
 - `make tile-clock-report` measures the tile's insertion, skew, edge offsets and SLVT share, and fails on a tile without its tree.
