@@ -57,7 +57,19 @@ set pin_height [expr { ($edge_pins - 1) * $pitch + 2 * $margin }]
 set die_height [expr { max($area_height, $pin_height) }]
 set core_height [expr { ceil(($die_height - 2 * $margin) / $row_height) * $row_height }]
 set die_height [expr { $core_height + 2 * $margin }]
-set core_width [expr { ceil(($die_height / $aspect - 2 * $margin) / $site_width) * $site_width }]
+# The width steps by a whole number of sites and of M5 tracks. Tiles abut in a row at the
+# top, so each tile's clock pin, on M5 at the middle of the south edge, then stands on the
+# same M5 track offset in every column. The router finds no access point on a block pin
+# whose centre is off its track (DRT-0073).
+set m5_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
+set site_dbu [ord::microns_to_dbu $site_width]
+set pitch_dbu [ord::microns_to_dbu $m5_pitch]
+proc gcd { a b } { expr { $b == 0 ? $a : [gcd $b [expr { $a % $b }]] } }
+set width_step [ord::dbu_to_microns [expr { $site_dbu / [gcd $site_dbu $pitch_dbu] * $pitch_dbu }]]
+if { [ord::microns_to_dbu [expr { 2 * $margin }]] % $pitch_dbu != 0 } {
+  error "the margins of $margin um leave the die width off the M5 pitch of $m5_pitch um"
+}
+set core_width [expr { ceil(($die_height / $aspect - 2 * $margin) / $width_step - 1e-6) * $width_step }]
 set die_width [expr { $core_width + 2 * $margin }]
 set utilization [expr { 100.0 * $cell_area / ($core_width * $core_height) }]
 

@@ -79,6 +79,33 @@ set tile_master [$db findMaster lane_tile]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 set tiles_left [expr { $core_left + ceil($west_end_width / $::site_width - 1e-6) * $::site_width }]
+
+# Put each tile's clock pin on an M5 track
+# The router finds no access point on a block pin whose centre is off its track
+# (DRT-0073). The tile's width is a whole number of M5 pitches, so the first
+# column's offset holds for the whole row. Move right by whole sites until the
+# pin's centre meets a track.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr { [lindex $m5_tracks 1] - $m5_origin }]
+set clock_box [lindex [[lindex [[$tile_master findMTerm clk] getMPins] 0] getGeometry] 0]
+set clock_centre [expr { ([$clock_box xMin] + [$clock_box xMax]) / 2 }]
+if { [$tile_master getWidth] % $m5_pitch != 0 } {
+  error "the tile width is not a whole number of M5 pitches"
+}
+set site_dbu [ord::microns_to_dbu $::site_width]
+set left_dbu [ord::microns_to_dbu $tiles_left]
+set steps 0
+while { ($left_dbu + $clock_centre - $m5_origin) % $m5_pitch != 0 } {
+  incr left_dbu $site_dbu
+  if { [incr steps] > $m5_pitch } {
+    error "no site offset puts the tile clock pin on an M5 track"
+  }
+}
+set tiles_left [ord::dbu_to_microns $left_dbu]
+puts [format "Tiles start at x %.3f um, %d sites right of the west end, clock pins on M5 tracks" \
+  $tiles_left $steps]
 set row_bottoms {}
 foreach row {0 1} {
   set y [expr { $core_bottom + $channel + $row * ($tile_height + $channel) }]
@@ -96,6 +123,12 @@ foreach row {0 1} {
   }
 }
 set tiles_right [expr { $tiles_left + [llength $tiles] / 2 * $tile_width }]
+foreach tile $tiles {
+  set box [[$tile findITerm clk] getBBox]
+  if { (([$box xMin] + [$box xMax]) / 2 - $m5_origin) % $m5_pitch != 0 } {
+    error "the clock pin of [$tile getName] is off the M5 tracks"
+  }
+}
 
 # Place the setup store SRAMs at the northwest
 # Mirrored about the y axis, their pins face east toward the dispatcher. The

@@ -41,7 +41,13 @@ set columns [expr { $tile_count / 2 }]
 # they stay within the specification's width, and the core up to the grid.
 set channel [expr { floor($::env(CHANNEL_WIDTH) / $row_height + 1e-6) * $row_height }]
 set margin [expr { 4 * $row_height }]
-set core_width [expr { $west_end_width + $columns * $tile_width + $east_end_width }]
+# The tiles may move right by up to one M5 pitch in whole sites, so that their
+# clock pins stand on M5 tracks (macros.tcl), and the core keeps that room.
+set site_dbu [ord::microns_to_dbu $site_width]
+set pitch_dbu [[[ord::get_db_tech] findLayer M5] getPitch]
+proc gcd { a b } { expr { $b == 0 ? $a : [gcd $b [expr { $a % $b }]] } }
+set align_room [ord::dbu_to_microns [expr { $site_dbu / [gcd $site_dbu $pitch_dbu] * $pitch_dbu - $site_dbu }]]
+set core_width [expr { $west_end_width + $columns * $tile_width + $east_end_width + $align_room }]
 set core_width [expr { ceil($core_width / $site_width - 1e-6) * $site_width }]
 set core_height [expr { 2 * $tile_height + 3 * $channel }]
 set core_height [expr { ceil($core_height / $row_height - 1e-6) * $row_height }]
