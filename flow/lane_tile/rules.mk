@@ -106,7 +106,7 @@ $(TILE_WORK)/views_$(TILE_VIEW_SOURCE).stamp: $(TILE_VIEW_STAMP) $(PROJECT_ROOT)
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) || exit 1; \
 	  cp $(TILE_RESULTS)/lane_tile_$$corner.lib $(TILE_RESULTS)/lane_tile_$$corner.insertion $(TILE_VIEWS)/; \
 	done
-	cp $(TILE_RESULTS)/lane_tile.lef $(TILE_VIEWS)/lane_tile.lef
+	cp $(TILE_RESULTS)/lane_tile.lef $(TILE_RESULTS)/lane_tile.pins $(TILE_VIEWS)/
 	if [ "$(TILE_VIEW_SOURCE)" = 6_final ]; then cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/lane_tile.gds; fi
 	touch $@
 

@@ -63,3 +63,47 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(RESULTS_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 puts "Views: $::env(RESULTS_DIR)/${design}_$corner.lib and $design.lef from $::env(VIEW_SOURCE)"
+
+# Write the pin-order file
+# One section an edge (#W, #E, #S, #N), each pin as its layer, its offset along the edge in um
+# (from the south end for W and E, from the west end for S and N) and its name, in edge order.
+set pins_file $::env(RESULTS_DIR)/$design.pins
+set edges [dict create W {} E {} S {} N {}]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND" } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if { [$box xMin] == [$die xMin] } {
+        set edge W
+        set offset [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      } elseif { [$box xMax] == [$die xMax] } {
+        set edge E
+        set offset [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      } elseif { [$box yMin] == [$die yMin] } {
+        set edge S
+        set offset [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      } elseif { [$box yMax] == [$die yMax] } {
+        set edge N
+        set offset [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      } else {
+        error "pin [$bterm getName] is not on the block's edge"
+      }
+      dict lappend edges $edge [list $offset $layer [$bterm getName]]
+    }
+  }
+}
+set channel [open $pins_file w]
+puts $channel "# $design pin order, written by flow/scripts/write_views.tcl from $::env(VIEW_SOURCE).odb"
+puts $channel "# edge sections; each line: layer, offset along the edge in um, pin"
+dict for {edge entries} $edges {
+  puts $channel "#$edge"
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry offset layer name
+    puts $channel [format "%s %.3f %s" $layer [ord::dbu_to_microns $offset] $name]
+  }
+}
+close $channel
+puts "Views: pin order in $pins_file"
