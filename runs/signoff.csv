@@ -1,15 +1,15 @@
 name,figure,value
 lane_tile,bench_cycles,9264
 lane_tile,bench_records_per_kcycle,999.4
-lane_tile,cell_area_um2,4832.23
-lane_tile,core_area_um2,7712.59
-lane_tile,die_area_um2,8100.06
+lane_tile,cell_area_um2,4842.41
+lane_tile,core_area_um2,7723.43
+lane_tile,die_area_um2,8111.15
 lane_tile,excepted_endpoints,0
 lane_tile,exceptions,2
-lane_tile,hold_slack_ns,0.00671
+lane_tile,hold_slack_ns,0.004544
 lane_tile,period_ns,0.943
-lane_tile,power_mw,12.3924
-lane_tile,setup_slack_ns,0.039227
+lane_tile,power_mw,12.5455
+lane_tile,setup_slack_ns,0.041612
 lane_tile,synth_cells,30940
 lane_tile,timed_endpoints,20976
-lane_tile,wire_length_um,167912
+lane_tile,wire_length_um,170023
