@@ -127,7 +127,11 @@ Floorplan
 The tile is placed R0 everywhere. Its job, result, control and scan pins
 stand on the west and east edges at identical offsets, on M4 and M6 in turn,
 so abutting tiles connect directly. The clock pin is at the middle of the
-south edge, and the power pins are on M6. The tile routes on M1 to M6.
+south edge, and the power pins are on M6. The tile routes on M1 to M6. Its
+width is a whole number of sites and of M5 pitches (79.056 um), and the top
+places the first column so that its clock pin stands on an M5 track; the
+router finds no access point on a block pin whose centre is off its track,
+and with the width a whole number of pitches every column then matches.
 
 At the top, row 0 sits above the south channel and row 1 above the middle
 channel, and the tiles of a row abut. The setup store SRAMs are mirrored so
@@ -137,7 +141,9 @@ facing west toward the row ends. Intake pins are on the west edge, coverage
 pins on the east edge, and ``clk``, the resets, AXI and ``clk_phase`` on the
 south edge at the west end. Scan inputs enter on the west edge and scan
 outputs leave on the east edge. Signals route on M1 to M7 and the power grid
-is on M8 and M9.
+is on M8 and M9. The strip between the last tile column and the tag banks is
+40 um wide: it carries both rows' result chains, the middle channel's pipes
+and the banks' data to the drain, and at 10 um its global route overflowed.
 
 Clocking
 --------
@@ -180,23 +186,30 @@ registers are about 20 ps after it. Each abutting hop then keeps about 20 ps
 of hold margin. The tile's clock port is budgeted with a BUFx8 driver, since
 a leaf of the top's tile tree drives it.
 
-At the top a script builds the tile tree before the tree builder runs. Its
-root buffer stands next to the ``clk`` port, and a trunk of buffers about
-100 um apart runs east in the south channel to a join below the middle of
-the rows. From the join, each row is reached by a binary tree whose nodes
-stand in the channel below the row, midway between the two halves they feed,
-so every tile pin is behind the same number of buffers and the same length of
-wire. The upper row's branch rises over the lower row, where no buffer can
-stand, and the lower row's branch gets one buffer beside the join instead.
-Two more root buffers next to the port drive the register trees, which the
-tree builder makes: the AXI tree, with the clock divider's gate and the
-core-side scissor capture and counter snapshot registers, and the core tree,
-with the rest of the top's registers and the SRAMs. Chains of delay buffers
-at the two roots then bring the AXI tree to 400 ps, just under the divided
-clock's cap, and the core tree to 150 ps before the mean latency of the tile
-flops (tile pin latency plus the tile's own mean insertion, which the tile's
-views carry). The core tree cannot match the tile flops without opening a gap
-of the same size to the AXI tree, whose registers exchange data with it.
+At the top a script builds the tile tree before the tree builder runs. One
+buffer at the ``clk`` port drives four root buffers beside it, and the five
+are fixed in place, so that the port's weak driver sees a few microns of wire.
+From the tile root a trunk of buffers about 100 um apart runs east in the
+south channel to a join below the middle of the rows. From the join, each row
+is reached by a binary tree whose nodes stand in the channel below the row,
+midway between the two halves they feed, so every tile pin is behind the same
+number of buffers and the same length of wire. The upper row's branch rises
+over the lower row, where no buffer can stand, and the lower row's branch gets
+one buffer beside the join instead. The other three roots drive the register
+trees, which the tree builder makes: the AXI tree, with the clock divider's
+gate and the core-side scissor capture and counter snapshot registers; the
+west tree, with the registers west of the middle of the rows and the setup
+store; and the east tree, with the registers east of it and the reorder
+banks, whose root stands in the east strip at the height of its sinks' centre
+and is fed by a trunk of its own along the south channel. One tree over both
+ends gave its east leaves 600 ps more latency than its west ones. Chains of
+delay buffers at the roots then bring the AXI tree to 400 ps, just under the
+divided clock's cap, and the west and east trees to the mean latency of the
+tile flops (tile pin latency plus the tile's own mean insertion, which the
+tile's views carry), so that the chain paths into the first tiles and out of
+the last ones need no hold buffers. The east tree's trunk is 800 um long and
+it arrives later than the tile flops without any delay buffer; that and the
+AXI tree's gap to the west tree are the skew that the clock targets count.
 
 Port budgets count from the mean clock arrival at each interface's port
 registers. At SS with 28 ps of setup uncertainty, an intake input with 380 ps

@@ -12,9 +12,14 @@ export TILE_TREE_RISE_BUFFERS = 1
 export CTS_BUF_LIST     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export REGISTER_DELAY_STEP_PS = 20
-export REGISTER_EARLY_PS = 150
+# The west and east register trees are brought to the tile port registers' mean, as the
+# plan's clocking section asks, so that the many chain paths into the first tiles and out of
+# the last ones need no hold buffers. At 150 ps early (top-c05), every job and control bit
+# into the first tiles missed hold.
+export REGISTER_EARLY_PS = 0
 export AXI_TREE_CAP_PS = 420
 export TNS_END_PERCENT = 10
+export HOLD_SLACK_MARGIN = 10
 export AXI_MATCHED_REGISTERS = u_clock_div/* scissor_core* u_counters/snapshot* u_counters/u_snapshot_gate/*
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS    = 1
@@ -25,5 +30,6 @@ export POST_CTS_TCL     = $(TILER_ROOT)/flow/tiler/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(TILER_ROOT)/flow/tiler/final_rc.tcl
 
 # Global route
-# Its own timing repair would add the deferred hold buffers, so it is skipped here.
+# Setup and hold are repaired after the tree; the global route's repair is skipped, and what
+# the routed database misses is left to a scripted repair on it.
 export SKIP_INCREMENTAL_REPAIR = 1

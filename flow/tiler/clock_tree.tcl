@@ -96,10 +96,10 @@ if { [llength $row_bottoms] != 2 } {
   error "expected two tile rows, found [llength $row_bottoms]"
 }
 
-# Split the port into the tile tree and two register trees
+# Split the port into the tile tree and three register trees
 # The AXI tree holds the clock divider's gate and the core-side registers that the AXI
 # side reads, so that they stand on branches of matched latency. The core tree holds
-# the rest of the top's registers at both ends.
+# the west end's registers, and the east tree those of the east end.
 set channel_height [expr { floor($::env(CHANNEL_WIDTH) / [ord::dbu_to_microns $row_height] + 1e-6) * [ord::dbu_to_microns $row_height] }]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set south_y [expr { $core_bottom + $channel_height / 2 - [ord::dbu_to_microns $row_height] / 2 }]
@@ -114,10 +114,33 @@ foreach iterm $tile_pins {
   $iterm disconnect
 }
 set sinks [$clock_net getITerms]
-set axi_root [tree_buffer clock_axi_root $port_x [expr { $core_bottom + 1 }] $clock_net]
-set core_root [tree_buffer clock_core_root [expr { $port_x - 2 }] [expr { $core_bottom + 1 }] $clock_net]
-set tile_root [tree_buffer clock_tile_root [expr { $port_x + 2 }] [expr { $core_bottom + 1 }] $clock_net]
-set ::register_root_nets [list [[output_net $axi_root] getName] [[output_net $core_root] getName]]
+
+# One buffer at the port drives the four roots beside it
+# The port's driver sees one buffer and a few microns of wire. The port buffer and the
+# roots are fixed in place, since legalizing them moved two roots 50 to 120 um into the
+# west end (top-c06), and the port's weak driver then took 90 ps to reach them.
+set port_buffer [tree_buffer clock_port_buffer $port_x [expr { $core_bottom + 1 + [ord::dbu_to_microns $row_height] }] $clock_net]
+set port_net [output_net $port_buffer]
+set axi_root [tree_buffer clock_axi_root $port_x [expr { $core_bottom + 1 }] $port_net]
+set core_root [tree_buffer clock_core_root [expr { $port_x - 2 }] [expr { $core_bottom + 1 }] $port_net]
+set tile_root [tree_buffer clock_tile_root [expr { $port_x + 2 }] [expr { $core_bottom + 1 }] $port_net]
+set east_trunk_root [tree_buffer clock_east_trunk_root [expr { $port_x + 4 }] [expr { $core_bottom + 1 }] $port_net]
+foreach inst [list $port_buffer $axi_root $core_root $tile_root $east_trunk_root] {
+  $inst setPlacementStatus FIRM
+}
+
+# Split the core registers at the middle of the tile rows
+# One tree over both ends gave its east leaves 600 ps more latency than its west
+# ones (top-c05). The east end's registers, and the pipes east of the middle, get
+# a root of their own at the east end, fed by a trunk along the south channel.
+set tile_xs {}
+foreach iterm $tile_pins {
+  lappend tile_xs [lindex [pin_center $iterm] 0]
+}
+set split_x [expr { ([tcl::mathfunc::min {*}$tile_xs] + [tcl::mathfunc::max {*}$tile_xs]) / 2 }]
+set east_sinks {}
+set west_sinks {}
+set axi_sinks {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set name [$inst getName]
@@ -128,11 +151,68 @@ foreach iterm $sinks {
     }
   }
   if { $axi_matched } {
-    move_load $iterm [output_net $axi_root]
+    lappend axi_sinks $iterm
+  } elseif { [lindex [pin_center $iterm] 0] >= $split_x } {
+    lappend east_sinks $iterm
   } else {
-    move_load $iterm [output_net $core_root]
+    lappend west_sinks $iterm
   }
 }
+# The east root stands at the height of the east sinks' centre, in the strip east of
+# the tiles, and the trunk runs along the south channel and then north in that strip.
+# The centre is taken over the sinks in the strip, without the pipes of the middle
+# channel, which would pull the root west over the last tile column.
+if { [llength $east_sinks] == 0 } {
+  error "no registers east of x $split_x um"
+}
+set tiles_right 0
+foreach iterm $tile_pins {
+  set tiles_right [expr { max($tiles_right, [ord::dbu_to_microns [[[$iterm getInst] getBBox] xMax]]) }]
+}
+set east_x 0.0
+set east_y 0.0
+set strip_sinks 0
+foreach iterm $east_sinks {
+  lassign [pin_center $iterm] x y
+  if { $x >= $tiles_right } {
+    set east_x [expr { $east_x + $x }]
+    set east_y [expr { $east_y + $y }]
+    incr strip_sinks
+  }
+}
+if { $strip_sinks == 0 } {
+  error "no registers in the east strip"
+}
+set east_x [expr { $east_x / $strip_sinks }]
+set east_y [expr { $east_y / $strip_sinks }]
+set previous [output_net $east_trunk_root]
+set east_length [expr { ($east_x - $port_x) + abs($east_y - $south_y) }]
+set east_stages [expr { max(1, int(ceil($east_length / $::env(TILE_TREE_SPACING)))) }]
+for { set stage 1 } { $stage < $east_stages } { incr stage } {
+  set along [expr { $stage * $east_length / $east_stages }]
+  if { $along <= $east_x - $port_x } {
+    set x [expr { $port_x + $along }]
+    set y $south_y
+  } else {
+    set x $east_x
+    set y [expr { $south_y + ($along - ($east_x - $port_x)) * ($east_y > $south_y ? 1 : -1) }]
+  }
+  set previous [output_net [tree_buffer clock_east_trunk_$stage $x $y $previous]]
+}
+set east_root [tree_buffer clock_east_root $east_x $east_y $previous]
+set ::register_root_nets [list [[output_net $axi_root] getName] [[output_net $core_root] getName] \
+  [[output_net $east_root] getName]]
+foreach iterm $axi_sinks {
+  move_load $iterm [output_net $axi_root]
+}
+foreach iterm $west_sinks {
+  move_load $iterm [output_net $core_root]
+}
+foreach iterm $east_sinks {
+  move_load $iterm [output_net $east_root]
+}
+puts [format "Clock tree: %d AXI-matched, %d west and %d east sinks, east root at %.1f %.1f um after %d trunk buffers" \
+  [llength $axi_sinks] [llength $west_sinks] [llength $east_sinks] $east_x $east_y $east_stages]
 
 # Build the tile tree from the leaves up
 # Each level joins two neighbours at their midpoint, in the channel below the row, so

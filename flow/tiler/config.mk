@@ -44,7 +44,10 @@ export CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
 # Floorplan
 export CHANNEL_WIDTH    = 10
 export WEST_LOGIC_WIDTH = 30
-export EAST_LOGIC_WIDTH = 10
+# The east strip carries the result chains of both rows, the middle channel's pipes and the
+# banks' data to the drain. At 10 um its global route overflowed beside the tag banks and
+# spilled onto M7 over the last tile columns (top-c06).
+export EAST_LOGIC_WIDTH = 40
 export SRAM_GAP         = 4.32
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/tiler/outline.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tiler/macros.tcl

@@ -91,10 +91,10 @@ set tile_insertion [string trim [read $channel]]
 close $channel
 
 # Delay the register trees toward the tile flops
-# The tile flops clock after the top's own registers. The core tree is brought to
-# REGISTER_EARLY_PS before their mean latency, which the paths into the first tiles
-# and out of the last ones share, and the AXI tree to its cap less one step, so that
-# the skew between the two register trees stays small.
+# The tile flops clock after the top's own registers. The west and east trees are
+# brought to REGISTER_EARLY_PS before their mean latency, which the paths into the
+# first tiles and out of the last ones share, and the AXI tree to its cap less one
+# step. A tree already later than its target gets no buffer.
 lassign [tile_pin_latency] pin_mean pin_min pin_max
 set tile_flops [expr { $pin_mean + $tile_insertion }]
 puts [format "Clock tree: tile pins %.1f ps (%.1f to %.1f), tile flops %.1f ps" $pin_mean $pin_min $pin_max $tile_flops]
@@ -102,6 +102,7 @@ dict for {root mean} [register_latency] {
   puts [format "Clock tree: %s registers at %.1f ps" $root $mean]
 }
 set targets [dict create clock_core_root [expr { $tile_flops - $::env(REGISTER_EARLY_PS) }] \
+  clock_east_root [expr { $tile_flops - $::env(REGISTER_EARLY_PS) }] \
   clock_axi_root [expr { $::env(AXI_TREE_CAP_PS) - $::env(REGISTER_DELAY_STEP_PS) }]]
 dict for {root_name target} $targets {
   set root_net [[[$block findInst $root_name] findITerm Y] getNet]
@@ -126,10 +127,14 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and legalize
-# Hold is left to a repair on the routed database, because the skews between the tile
-# tree and the register trees call for thousands of hold buffers here.
+# Repair setup, then hold, and legalize
 repair_timing_helper -setup
+estimate_parasitics -placement
+# Hold repair stops at the resizer's buffer cap (RSZ-0060) with misses left; the buffers it
+# placed stay, and the misses are left to sign-off's report.
+if { [catch { repair_timing_helper -hold } message] } {
+  puts "Clock tree: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
