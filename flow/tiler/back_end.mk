@@ -30,6 +30,8 @@ export POST_CTS_TCL     = $(TILER_ROOT)/flow/tiler/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(TILER_ROOT)/flow/tiler/final_rc.tcl
 
 # Global route
+# The upper tile row's clock branch is redrawn around the lower row first.
+export PRE_GLOBAL_ROUTE_TCL = $(TILER_ROOT)/flow/tiler/row1_branch.tcl
 # Setup and hold are repaired after the tree; the global route's repair is skipped, and what
 # the routed database misses is left to a scripted repair on it.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -32,7 +32,7 @@ TILER_FLOORPLAN_INPUTS = $(TILE_VIEWS)/lane_tile.lef $(PROJECT_ROOT)/flow/script
   $(addprefix $(PROJECT_ROOT)/flow/tiler/,ends.tcl outline.tcl macros.tcl blockages.tcl pins.tcl pdn.tcl)
 TILER_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,supplies.tcl place_repair.tcl global_place.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/scripts/,place_repair.tcl scan_stitch.tcl)
-TILER_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,back_end.mk clock_tree.tcl post_cts.tcl final_rc.tcl) \
+TILER_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,back_end.mk clock_tree.tcl post_cts.tcl row1_branch.tcl final_rc.tcl) \
   $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl \
   $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/lane_tile_$(corner).lib $(TILE_VIEWS)/lane_tile_$(corner).insertion)
 
