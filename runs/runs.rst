@@ -289,3 +289,53 @@ tree and routing.
      -
      - tile pins 476 ps, registers 322 to 1,114 ps
      - top_clock_tree
+   * - tile-r03
+     - lane_tile
+     - sign-off, failed on static drop
+     - +48.1
+     -
+     - +5.9
+     -
+     - 0
+     - 79.056 x 102.6 um
+     - top_route
+   * - tile-r04
+     - lane_tile
+     - sign-off, SIGNOFF PASS
+     - +41.6
+     -
+     - +4.5
+     -
+     - 0
+     - 0.26% drop
+     - top_route
+   * - top-c06
+     - tiler
+     - global route, stopped as overflow grew
+     - -287.5
+     -
+     - -460.1
+     - 14,836
+     -
+     - tile pins 549 ps
+     - top_route
+   * - top-c07
+     - tiler
+     - clock tree, hold repair stopped at the buffer cap
+     -
+     -
+     -
+     -
+     -
+     - 9,250 hold buffers
+     - top_route
+   * - top-c08
+     - tiler
+     - global route
+     - -313.9
+     - -48,660
+     - -216.8
+     - 0
+     -
+     - 77% utilization
+     - top_route

@@ -35,3 +35,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILER_ROOT)/flow/tiler/row1_branch.tcl
 # Setup and hold are repaired after the tree; the global route's repair is skipped, and what
 # the routed database misses is left to a scripted repair on it.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route
+# top-c08 came down to 90 violations by the sixth iteration, all at the west edge of the
+# first tile column, where the stubborn-tile iterations then cleared none. The router stops
+# after ten iterations and what is left stands in the sign-off report.
+export DETAILED_ROUTE_END_ITERATION = 10
