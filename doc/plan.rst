@@ -193,9 +193,11 @@ From the tile root a trunk of buffers about 100 um apart runs east in the
 south channel to a join below the middle of the rows. From the join, each row
 is reached by a binary tree whose nodes stand in the channel below the row,
 midway between the two halves they feed, so every tile pin is behind the same
-number of buffers and the same length of wire. The upper row's branch rises
-over the lower row, where no buffer can stand, and the lower row's branch gets
-one buffer beside the join instead. The other three roots drive the register
+number of buffers and the same length of wire. The upper row's branch leaves
+the tile root through as many buffers as the lower row's path has, rising in
+the west end beside the first tile column and running east along the middle
+channel, since the global router found no capacity for a rise over the lower
+row's tiles. The other three roots drive the register
 trees, which the tree builder makes: the AXI tree, with the clock divider's
 gate and the core-side scissor capture and counter snapshot registers; the
 west tree, with the registers west of the middle of the rows and the setup
