@@ -1,6 +1,8 @@
 # Shetland-TLR top level
 include = ["signoff/tiler.limits.toml", "signoff/tiler_timing.toml", "signoff/tiler_layout.toml", "signoff/tiler_coverage.toml"]
 design = "design.json"
+# The layout is read flat with its 16 tiles, about 600,000 cells, so every tool gets four times its time-out.
+patience = 4
 
 # Mask and tag banks, with the behavioural models of the RTL
 [[macro]]

@@ -22,6 +22,14 @@ proc tree_buffer { name x y input_net } {
   set x [expr { [$core xMin] + int(round(([ord::microns_to_dbu $x] - [$core xMin]) / double($site_width))) * $site_width }]
   set y [expr { [$core yMin] + int(([ord::microns_to_dbu $y] - [$core yMin]) / $row_height) * $row_height }]
   set inst [odb::dbInst_create $block $buffer_master $name]
+  # Take the row's orientation, so that the rails meet the cell's supply pins even where
+  # the buffer is fixed and legalizing leaves it as it is.
+  foreach row [$block getRows] {
+    if { [[$row getBBox] yMin] == $y && [[$row getBBox] xMin] <= $x && [[$row getBBox] xMax] > $x } {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net

@@ -32,7 +32,7 @@ TILER_FLOORPLAN_INPUTS = $(TILE_VIEWS)/lane_tile.lef $(PROJECT_ROOT)/flow/script
   $(addprefix $(PROJECT_ROOT)/flow/tiler/,ends.tcl outline.tcl macros.tcl blockages.tcl pins.tcl pdn.tcl)
 TILER_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,supplies.tcl place_repair.tcl global_place.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/scripts/,place_repair.tcl scan_stitch.tcl)
-TILER_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,back_end.mk clock_tree.tcl post_cts.tcl row1_branch.tcl final_rc.tcl) \
+TILER_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,back_end.mk clock_tree.tcl post_cts.tcl row1_branch.tcl eco_orient.tcl final_rc.tcl) \
   $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl \
   $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/lane_tile_$(corner).lib $(TILE_VIEWS)/lane_tile_$(corner).insertion)
 
@@ -98,6 +98,8 @@ $(TILER_WORK)/grt.stamp: $(TILER_WORK)/cts.stamp
 
 $(TILER_WORK)/route.stamp: $(TILER_WORK)/grt.stamp
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_orient.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_orient
 	@echo "$$(date -u +%FT%TZ) detailed route: $(TILER_RESULTS)/5_route.odb" >> $(TILER_STATUS)
 	touch $@
 
