@@ -339,3 +339,13 @@ tree and routing.
      -
      - 77% utilization
      - top_route
+   * - top-c08 sign-off
+     - tiler
+     - routed, streamed, sign-off FAIL (19 passed)
+     - -439
+     -
+     - -122
+     - 0
+     - 90
+     - tile pins 461.8 ps
+     - top_route

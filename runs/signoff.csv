@@ -13,3 +13,18 @@ lane_tile,setup_slack_ns,0.041612
 lane_tile,synth_cells,30940
 lane_tile,timed_endpoints,20976
 lane_tile,wire_length_um,170023
+tiler,bench_cycles,9264
+tiler,bench_records_per_kcycle,999.4
+tiler,cell_area_um2,6515.87
+tiler,core_area_um2,191389
+tiler,die_area_um2,193660
+tiler,excepted_endpoints,8
+tiler,exceptions,10
+tiler,hold_slack_ns,-0.165738
+tiler,max_delays_ns,2.829
+tiler,period_ns,0.943
+tiler,power_mw,261.177
+tiler,setup_slack_ns,-0.439096
+tiler,synth_cells,33842
+tiler,timed_endpoints,51748
+tiler,wire_length_um,503668

@@ -176,3 +176,47 @@ on M5) read:
     utilization, cells and macros over core (%)            77.0               reported
 
 The redrawn branch brings the upper row about 30 ps after the lower one.
+
+Detailed route and the orientation ECO (top-c08)
+------------------------------------------------
+
+Detailed routing of top-c08 came down from 14,494 violations after the first
+iteration to 1,600 after the second and 90 by the sixth. Every one of the 90
+lay at the west edge of the first tile column (x = 90.0 to 90.3 um), on the
+tile's west-edge pins on M4 and M6 in both rows: 49 metal spacing, 32 shorts,
+10 end-of-line keep-outs and 1 end-of-line spacing. The stubborn-tile
+iterations from the seventh to the eleventh cleared none, and the run was
+stopped and repeated with ``DETAILED_ROUTE_END_ITERATION = 10``, which gave the
+same figures iteration by iteration at the same thread count (14,494, 1,600,
+..., 90).
+
+The final report then stopped::
+
+    [WARNING PSM-0039] Unconnected instance clock_core_root/VDD at location (44.064um, 2.160um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The four root buffers beside the clock port are fixed in place, and they kept
+the orientation they were made with on mirrored rows, so their supply pins lay
+on the wrong rails. ``clock_tree.tcl`` now gives every tree buffer its row's
+orientation, and ``eco_orient.tcl`` runs after detailed routing: it flips any
+standard cell whose orientation differs from its row's, takes the wires off
+the nets on its pins and routes them again. On top-c08 it flipped the four::
+
+    ECO orientation: 4 cells flipped: clock_east_trunk_root clock_tile_root clock_core_root clock_axi_root
+
+The ECO's detailed route did not converge in time (352 violations after its
+first iteration, 346 after its second) and was stopped; top-c08's sign-off
+ran on the database before it (commit ``f630b1c``), streamed as is.
+
+Sign-off (top-c08)
+------------------
+
+``signoff run signoff/tiler.toml`` (patience 4, 12 cores)::
+
+    SIGNOFF FAIL tiler (not signed off): 19 passed; failed: structure, grid, routing, ir, drc, lvs, parasitics, slack, clocks, electrical
+
+Its misses, with their figures, stand in ``signoff/pending`` and the README.
+``scripts/scan_shift_sim.sh`` passed on all 20 chains (364 s). The clock
+report on the routed top with its SPEF missed 7 of 9 targets.
+
+.. image:: top_route_08.png
