@@ -145,6 +145,18 @@ is on M8 and M9. The strip between the last tile column and the tag banks is
 40 um wide: it carries both rows' result chains, the middle channel's pipes
 and the banks' data to the drain, and at 10 um its global route overflowed.
 
+The top's M5 and M6 straps stop 1.08 um short of the tiles' west and east
+edges. Where they ran up to the edge, the M6 straps touched the access to the
+first column's M4 and M6 signal pins, and the router left 90 violations and
+the deck 10 M6 bends there (top-c08).
+
+The tag and credit pipes run along the middle channel. Each of their six
+stages is held at its own place before global placement, evenly spaced from
+the pipe's source end to its sink end, so that no hop spans more than about
+90 um. Left to the placer, all six stages of both pipes stood together beside
+the seventh tile column, and the credit pipe's last hop ran 550 um west in one
+cycle (top-c08: setup -439 ps).
+
 Clocking
 --------
 
@@ -206,12 +218,19 @@ banks, whose root stands in the east strip at the height of its sinks' centre
 and is fed by a trunk of its own along the south channel. One tree over both
 ends gave its east leaves 600 ps more latency than its west ones. Chains of
 delay buffers at the roots then bring the AXI tree to 400 ps, just under the
-divided clock's cap, and the west and east trees to the mean latency of the
-tile flops (tile pin latency plus the tile's own mean insertion, which the
-tile's views carry), so that the chain paths into the first tiles and out of
-the last ones need no hold buffers. The east tree's trunk is 800 um long and
-it arrives later than the tile flops without any delay buffer; that and the
-AXI tree's gap to the west tree are the skew that the clock targets count.
+divided clock's cap, and the west tree, the east tree and the tile flops (tile
+pin latency plus the tile's own mean insertion, which the tile's views carry)
+to one latency, that of the latest of the three. The east tree is the latest:
+its trunk is 800 um long, and it arrives about 190 ps after the tile flops
+without any delay buffer (top-c08). One latency for all three lets the chain
+paths into the first tiles and out of the last ones, and the pipes' hops
+across the middle of the rows, go without hold buffers, and keeps the port
+registers at both ends within sign-off's port skew (5% of the period from
+their mean). It costs the clock targets: the tile pins and every flop arrive
+later than their budgets, and the AXI tree's gap to the others is the skew
+that the targets count. The clock divider's phase register, which drives the
+``clk_phase`` port as well as the gate's enable, is on the west tree with the
+other port registers.
 
 Port budgets count from the mean clock arrival at each interface's port
 registers. At SS with 28 ps of setup uncertainty, an intake input with 380 ps

@@ -60,6 +60,10 @@ step top-scan make tiler-scan
 step top-scan-rejects bash -c '! make tiler-scan-bad'
 step top-clock-report make tiler-clock-report
 step top-clock-report-rejects bash -c '! make tiler-clock-report-bad'
+step top-well-taps make tiler-well-taps
+step top-well-taps-rejects bash -c '! make tiler-well-taps-bad'
+step top-abutting-nets make tiler-abutting-nets
+step top-abutting-nets-rejects bash -c '! make tiler-abutting-nets-bad'
 step flat-timing make flat-timing
 step flat-timing-rejects bash -c '! make flat-timing-bad'
 step four-state make four-state

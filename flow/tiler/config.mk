@@ -60,6 +60,8 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_CHAIN_COUNT = 4
 export SCAN_COLUMN_WIDTH = 8
 export PDN_TCL          = $(PROJECT_ROOT)/flow/tiler/pdn.tcl
+# The middle channel's pipeline registers are held along the channel for global placement.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tiler/pipes.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tiler/global_place.tcl
 export POST_RESIZE_TCL  = $(PROJECT_ROOT)/flow/tiler/supplies.tcl
 export MACRO_ROWS_HALO_X = 1.08

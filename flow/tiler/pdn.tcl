@@ -30,7 +30,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the tiles' M6 pins from the M7 straps
-define_pdn_grid -name tiles -macro -cells lane_tile -voltage_domains CORE -grid_over_boundary
+# The top's M5 and M6 straps stop 1.08 um short of the tiles' west and east edges. Ending
+# right at the edge, the M6 straps of the west end touched the access of the first tile
+# column's M4 and M6 signal pins, which left 90 router violations there (top-c08).
+define_pdn_grid -name tiles -macro -cells lane_tile -voltage_domains CORE -grid_over_boundary \
+  -halo {1.08 0 1.08 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Join the SRAMs' M4 pins from the M5 straps

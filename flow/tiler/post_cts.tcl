@@ -90,34 +90,56 @@ set channel [open $insertion_file]
 set tile_insertion [string trim [read $channel]]
 close $channel
 
-# Delay the register trees toward the tile flops
-# The tile flops clock after the top's own registers. The west and east trees are
-# brought to REGISTER_EARLY_PS before their mean latency, which the paths into the
-# first tiles and out of the last ones share, and the AXI tree to its cap less one
-# step. A tree already later than its target gets no buffer.
+# Bring the tile flops and the west and east register trees to one latency
+# Sign-off holds every register on a port path within 5% of the period of their mean, and the
+# intake's registers in the west end, the drain's in the east strip and the tile flops trade
+# data every cycle. The east tree is the latest of the three by nature, since its trunk runs
+# the width of the die (top-c08: tile flops 632 ps, west registers 324 ps, east 822 ps), so
+# the other two are delayed to it: the west tree and the tile tree by buffers ahead of their
+# roots. The AXI tree is brought to its cap less one step, as before. A tree already later
+# than its target gets no buffer.
 lassign [tile_pin_latency] pin_mean pin_min pin_max
 set tile_flops [expr { $pin_mean + $tile_insertion }]
 puts [format "Clock tree: tile pins %.1f ps (%.1f to %.1f), tile flops %.1f ps" $pin_mean $pin_min $pin_max $tile_flops]
-dict for {root mean} [register_latency] {
+set means [register_latency]
+dict for {root mean} $means {
   puts [format "Clock tree: %s registers at %.1f ps" $root $mean]
 }
-set targets [dict create clock_core_root [expr { $tile_flops - $::env(REGISTER_EARLY_PS) }] \
-  clock_east_root [expr { $tile_flops - $::env(REGISTER_EARLY_PS) }] \
-  clock_axi_root [expr { $::env(AXI_TREE_CAP_PS) - $::env(REGISTER_DELAY_STEP_PS) }]]
+set common [expr { max($tile_flops, [dict get $means clock_core_root_net] + $::env(REGISTER_EARLY_PS), \
+  [dict get $means clock_east_root_net] + $::env(REGISTER_EARLY_PS)) }]
+puts [format "Clock tree: tile flops and register trees brought to %.1f ps" $common]
+
+# Put one delay buffer ahead of a root, on the net that feeds it
+proc delay_root { root_name added } {
+  set block [ord::get_db_block]
+  set input [[[$block findInst $root_name] findITerm A] getNet]
+  insert_buffer -buffer_cell $::env(REGISTER_DELAY_BUFFER) -net [get_nets [$input getName]] \
+    -load_pins [get_pins $root_name/A] -buffer_name ${root_name}_delay_$added \
+    -net_name ${root_name}_delay_${added}_net
+  [[[$block findInst $root_name] findITerm A] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  if { $added > 40 } {
+    error "$root_name not delayed to its target after 40 buffers"
+  }
+}
+
+set step $::env(REGISTER_DELAY_STEP_PS)
+set added 0
+while { [lindex [tile_pin_latency] 0] + $tile_insertion < $common - $step / 2.0 } {
+  delay_root clock_tile_root [incr added]
+}
+lassign [tile_pin_latency] pin_mean pin_min pin_max
+puts [format "Clock tree: %d delay buffers ahead of clock_tile_root, tile pins at %.1f ps (%.1f to %.1f), tile flops %.1f ps against %.1f ps" \
+  $added $pin_mean $pin_min $pin_max [expr { $pin_mean + $tile_insertion }] $common]
+
+set targets [dict create clock_core_root [expr { $common - $::env(REGISTER_EARLY_PS) }] \
+  clock_east_root [expr { $common - $::env(REGISTER_EARLY_PS) }] \
+  clock_axi_root [expr { $::env(AXI_TREE_CAP_PS) - $step }]]
 dict for {root_name target} $targets {
   set root_net [[[$block findInst $root_name] findITerm Y] getNet]
   set added 0
-  while { [dict get [register_latency] [$root_net getName]] < $target - $::env(REGISTER_DELAY_STEP_PS) / 2.0 } {
-    incr added
-    set input [[[$block findInst $root_name] findITerm A] getNet]
-    insert_buffer -buffer_cell $::env(REGISTER_DELAY_BUFFER) -net [get_nets [$input getName]] \
-      -load_pins [get_pins $root_name/A] -buffer_name ${root_name}_delay_$added \
-      -net_name ${root_name}_delay_${added}_net
-    [[[$block findInst $root_name] findITerm A] getNet] setSigType CLOCK
-    estimate_parasitics -placement
-    if { $added > 40 } {
-      error "$root_name not delayed to its target after 40 buffers"
-    }
+  while { [dict get [register_latency] [$root_net getName]] < $target - $step / 2.0 } {
+    delay_root $root_name [incr added]
   }
   puts [format "Clock tree: %d delay buffers ahead of %s, registers at %.1f ps against %.1f ps" $added $root_name \
     [dict get [register_latency] [$root_net getName]] $target]
@@ -132,7 +154,8 @@ repair_timing_helper -setup
 estimate_parasitics -placement
 # Hold repair stops at the resizer's buffer cap (RSZ-0060) with misses left; the buffers it
 # placed stay, and the misses are left to sign-off's report.
-if { [catch { repair_timing_helper -hold } message] } {
+# The cap is raised from the resizer's 20% of the instances, which top-c08 reached.
+if { [catch { repair_timing_helper -hold -max_buffer_percent 30 } message] } {
   puts "Clock tree: hold repair stopped: $message"
 }
 detailed_placement

@@ -1,5 +1,6 @@
 # Shetland-TLR top flow targets
 
+PYTHON_EXE ?= python3
 TILER_WORK    := $(PROJECT_ROOT)/build/flow/tiler
 TILER_CONFIG  := $(PROJECT_ROOT)/flow/tiler/config.mk
 TILER_RESULTS := $(TILER_WORK)/results/asap7/tiler/base
@@ -30,7 +31,7 @@ TILER_SYNTH_INPUTS = $(TILER_CONFIG) \
   $(TILE_VIEWS)/lane_tile.lef
 TILER_FLOORPLAN_INPUTS = $(TILE_VIEWS)/lane_tile.lef $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl \
   $(addprefix $(PROJECT_ROOT)/flow/tiler/,ends.tcl outline.tcl macros.tcl blockages.tcl pins.tcl pdn.tcl)
-TILER_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,supplies.tcl place_repair.tcl global_place.tcl) \
+TILER_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,supplies.tcl place_repair.tcl global_place.tcl pipes.tcl scan_ports.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/scripts/,place_repair.tcl scan_stitch.tcl)
 TILER_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,back_end.mk clock_tree.tcl post_cts.tcl row1_branch.tcl eco_orient.tcl final_rc.tcl) \
   $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl \
@@ -160,16 +161,38 @@ tiler-clock-report-bad:
 	  openroad -exit -no_splash -threads 3 -log $(PROJECT_ROOT)/build/clock_report/top_bad.log \
 	  $(PROJECT_ROOT)/scripts/clock_report.tcl
 
+# Every n-well of the top's GDS reaches a tap, through the tiles' own cells too
+# This stands in for sign-off's wells item, which does not see the taps inside the tiles.
+tiler-well-taps:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/well_taps.py $(TILER_RESULTS)/6_final.gds
+
+# Show the well check rejecting the top with its taps' n+ implant removed
+tiler-well-taps-bad:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/well_taps.py $(TILER_RESULTS)/6_final.gds --remove-taps
+
+# Every signal net of the routed top without a wire joins touching tile pins
+# This stands in for sign-off's parasitics items, which count those nets as unextracted.
+tiler-abutting-nets:
+	ABUT_ODB=$(TILER_RESULTS)/6_final.odb openroad -no_splash -exit $(PROJECT_ROOT)/scripts/abutting_nets.tcl
+
+# Show the abutment check rejecting the top with one tile moved by a site
+tiler-abutting-nets-bad:
+	ABUT_ODB=$(TILER_RESULTS)/6_final.odb ABUT_SHIFT_TILE='g_row\[0\].g_col\[3\].u_lane_tile' \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/abutting_nets.tcl
+
 # Flat timing across both levels against the top on the tile's models, at SS and FF
-FLAT_INPUTS = TOP_NETLIST=$(PROJECT_ROOT)/build/signoff/tiler/layout/final.v \
-  TILE_NETLIST=$(PROJECT_ROOT)/build/signoff/lane_tile/layout/final.v
+# The sign-off folders hold each level's netlist and parasitics; another run's can be named.
+TOP_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/tiler
+TILE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/lane_tile
+FLAT_INPUTS = TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+  TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v
 flat-timing:
 	mkdir -p $(PROJECT_ROOT)/build/flat_timing
 	for corner in SS FF; do \
-	  FLAT_CORNER=$$corner FLAT_VIEW=flat $(FLAT_INPUTS) TOP_SPEF=$(PROJECT_ROOT)/build/signoff/tiler/parasitics/$$corner.spef \
-	    TILE_SPEF=$(PROJECT_ROOT)/build/signoff/lane_tile/parasitics/$$corner.spef \
+	  FLAT_CORNER=$$corner FLAT_VIEW=flat $(FLAT_INPUTS) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	    TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
 	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/$${corner}_flat.log || exit 1; \
-	  FLAT_CORNER=$$corner FLAT_VIEW=model $(FLAT_INPUTS) TOP_SPEF=$(PROJECT_ROOT)/build/signoff/tiler/parasitics/$$corner.spef \
+	  FLAT_CORNER=$$corner FLAT_VIEW=model $(FLAT_INPUTS) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
 	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log || exit 1; \
 	  grep -q "^Flat timing: PASS" $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log || exit 1; \
 	done
@@ -179,6 +202,6 @@ flat-timing-bad:
 	mkdir -p $(PROJECT_ROOT)/build/flat_timing/bad
 	cp $(PROJECT_ROOT)/build/flat_timing/FF_model.txt $(PROJECT_ROOT)/build/flat_timing/bad/FF_flat.txt
 	FLAT_CORNER=FF FLAT_VIEW=model FLAT_OUT=$(PROJECT_ROOT)/build/flat_timing/bad TILE_MODEL=$(TILE_VIEWS)/lane_tile_slow.lib \
-	  $(FLAT_INPUTS) TOP_SPEF=$(PROJECT_ROOT)/build/signoff/tiler/parasitics/FF.spef \
+	  $(FLAT_INPUTS) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/FF.spef \
 	  sta -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/bad/FF_model.log
 	grep -q "^Flat timing: PASS" $(PROJECT_ROOT)/build/flat_timing/bad/FF_model.log
