@@ -12,12 +12,11 @@ export TILE_TREE_RISE_BUFFERS = 1
 export CTS_BUF_LIST     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export REGISTER_DELAY_STEP_PS = 20
-# The west and east register trees and the tile flops are brought to one latency, the latest
-# of the three, so that the many chain paths into the first tiles and out of the last ones need
+# The west, east and AXI register trees and the tile flops are brought to one latency, the
+# latest of them, so that the many chain paths into the first tiles and out of the last ones need
 # no hold buffers and the port registers at both ends stand within sign-off's port skew. At
 # 150 ps early (top-c05), every job and control bit into the first tiles missed hold.
 export REGISTER_EARLY_PS = 0
-export AXI_TREE_CAP_PS = 420
 export TNS_END_PERCENT = 10
 export HOLD_SLACK_MARGIN = 10
 # The AXI tree holds the divider's clock gate and the core-side registers that the AXI side

@@ -96,8 +96,10 @@ close $channel
 # data every cycle. The east tree is the latest of the three by nature, since its trunk runs
 # the width of the die (top-c08: tile flops 632 ps, west registers 324 ps, east 822 ps), so
 # the other two are delayed to it: the west tree and the tile tree by buffers ahead of their
-# roots. The AXI tree is brought to its cap less one step, as before. A tree already later
-# than its target gets no buffer.
+# roots. The AXI tree is brought to the same latency: held at the divided clock's 420 ps cap
+# (top-d01, placement and tree), its scissor capture registers launched 430 ps before the
+# dispatcher's registers, and the hold buffers that this took put the scissor paths 223 ps
+# over the period. A tree already later than its target gets no buffer.
 lassign [tile_pin_latency] pin_mean pin_min pin_max
 set tile_flops [expr { $pin_mean + $tile_insertion }]
 puts [format "Clock tree: tile pins %.1f ps (%.1f to %.1f), tile flops %.1f ps" $pin_mean $pin_min $pin_max $tile_flops]
@@ -134,7 +136,7 @@ puts [format "Clock tree: %d delay buffers ahead of clock_tile_root, tile pins a
 
 set targets [dict create clock_core_root [expr { $common - $::env(REGISTER_EARLY_PS) }] \
   clock_east_root [expr { $common - $::env(REGISTER_EARLY_PS) }] \
-  clock_axi_root [expr { $::env(AXI_TREE_CAP_PS) - $step }]]
+  clock_axi_root $common]
 dict for {root_name target} $targets {
   set root_net [[[$block findInst $root_name] findITerm Y] getNet]
   set added 0
@@ -149,8 +151,14 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold, and legalize
+# Repair setup in the functional mode, then hold in both, and legalize
+# Sign-off holds scan_en at 0 in the functional mode and at 1 in the shift mode, so it never
+# times scan_en as data. Left free during setup repair, its 3,000 paths to the scan enables
+# were the most of the misses (top-d01: down to -187 ps) and took the repair's effort. Hold
+# repair sees it free, so that the shift paths are repaired too.
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_timing_helper -setup
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -placement
 # Hold repair stops at the resizer's buffer cap (RSZ-0060) with misses left; the buffers it
 # placed stay, and the misses are left to sign-off's report.

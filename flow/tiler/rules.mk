@@ -91,9 +91,16 @@ $(TILER_WORK)/cts.stamp: $(TILER_WORK)/place_dp.stamp $(TILER_WORK)/cts.sha256
 	touch $@
 
 # Global route, to judge congestion before the detailed route
-$(TILER_WORK)/grt.stamp: $(TILER_WORK)/cts.stamp
+# Its hook is given here, with an input hash of its own, so that a change to the global
+# route's settings reruns the global route and not the clock tree. It sources the upper row's
+# clock branch, which back_end.mk names as well.
+TILER_GRT_HOOK := $(PROJECT_ROOT)/flow/tiler/pre_global_route.tcl
+$(TILER_WORK)/grt.sha256: FORCE
+	$(call tiler_hash,$(TILER_GRT_HOOK),global route)
+
+$(TILER_WORK)/grt.stamp: $(TILER_WORK)/cts.stamp $(TILER_WORK)/grt.sha256
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" clean_route
-	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-5_1_grt
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" PRE_GLOBAL_ROUTE_TCL=$(TILER_GRT_HOOK) do-5_1_grt
 	@echo "$$(date -u +%FT%TZ) global route: $(TILER_RESULTS)/5_1_grt.odb" >> $(TILER_STATUS)
 	touch $@
 
@@ -188,14 +195,15 @@ FLAT_INPUTS = TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
   TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v
 flat-timing:
 	mkdir -p $(PROJECT_ROOT)/build/flat_timing
-	for corner in SS FF; do \
+	failed=""; for corner in SS FF; do \
 	  FLAT_CORNER=$$corner FLAT_VIEW=flat $(FLAT_INPUTS) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
 	    TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
 	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/$${corner}_flat.log || exit 1; \
 	  FLAT_CORNER=$$corner FLAT_VIEW=model $(FLAT_INPUTS) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
 	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log || exit 1; \
-	  grep -q "^Flat timing: PASS" $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log || exit 1; \
-	done
+	  grep -q "^Flat timing: PASS" $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat-timing: the models miss flat timing at$$failed"; exit 1; fi
 
 # Show the comparison rejecting the slow model timed at the fast corner
 flat-timing-bad:
