@@ -217,18 +217,19 @@ store; and the east tree, with the registers east of it and the reorder
 banks, whose root stands in the east strip at the height of its sinks' centre
 and is fed by a trunk of its own along the south channel. One tree over both
 ends gave its east leaves 600 ps more latency than its west ones. Chains of
-delay buffers at the roots then bring the AXI tree to 400 ps, just under the
-divided clock's cap, and the west tree, the east tree and the tile flops (tile
-pin latency plus the tile's own mean insertion, which the tile's views carry)
-to one latency, that of the latest of the three. The east tree is the latest:
+delay buffers at the roots then bring the AXI tree, the west tree, the east
+tree and the tile flops (tile pin latency plus the tile's own mean insertion,
+which the tile's views carry) to one latency, that of the latest of them. The east tree is the latest:
 its trunk is 800 um long, and it arrives about 190 ps after the tile flops
 without any delay buffer (top-c08). One latency for all three lets the chain
 paths into the first tiles and out of the last ones, and the pipes' hops
 across the middle of the rows, go without hold buffers, and keeps the port
 registers at both ends within sign-off's port skew (5% of the period from
-their mean). It costs the clock targets: the tile pins and every flop arrive
-later than their budgets, and the AXI tree's gap to the others is the skew
-that the targets count. The clock divider's phase register, which drives the
+their mean). It costs the clock targets: the tile pins, every flop and the
+``axi_clk`` flops arrive later than their budgets. Held at 400 ps under the
+divided clock's cap (top-d01, first tree), the AXI tree's scissor capture
+registers launched 430 ps before the dispatcher's registers, and the hold
+buffers that this took broke setup on the scissor paths. The clock divider's phase register, which drives the
 ``clk_phase`` port as well as the gate's enable, is on the west tree with the
 other port registers.
 

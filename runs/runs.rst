@@ -349,3 +349,33 @@ tree and routing.
      - 90
      - tile pins 461.8 ps
      - top_route
+   * - top-d01
+     - tiler
+     - detailed placement, pipes held along the middle channel
+     - -18.9
+     - -51
+     -
+     -
+     -
+     - 77% utilization
+     - top_closure
+   * - top-d01
+     - tiler
+     - global route, one clock latency for every tree
+     - -217.6
+     - -63,700
+     - -86.2
+     - 0
+     -
+     - 11,229 hold buffers
+     - top_closure
+   * - top-d01 sign-off
+     - tiler
+     - routed, streamed, sign-off without drc and the function checks
+     - -306
+     - -36,900
+     - -107
+     - 0
+     - 184
+     - tile pins 655.6 ps
+     - top_closure

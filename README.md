@@ -4,15 +4,15 @@ Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record
 
 ![Routed lane tile, run tile-r04: 79.056 x 102.6 um, M1 to M6](runs/tile_route_04.png)
 
-The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04. The top level is routed to GDS and through its full sign-off run (top-c08), which ends SIGNOFF FAIL with 19 checks passed and the misses listed under Status, the largest being setup and hold timing, the top's clock targets, four clock root buffers against their rows' rails, and 90 router violations at the first tile column's west edge.
+The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04. The top level is routed to GDS (top-d01, from commit `28aee7e`) and signed off in every check but drc and the function checks, which ends in failures listed under Status, the largest being setup and hold timing, port skew, static IR drop, the top's clock targets, and 184 router violations with 25 shorts at the intake's pins in the west end. Its last full sign-off run, drc included, is top-c08's.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c` (route stopped at ten iterations; `697bd6c` then adds the orientation fix and ECO, not yet rebuilt), `bench-03` ran on commit `6ed7bff`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
+Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e` (both routes stopped at ten iterations), `bench-03` ran on commit `6ed7bff`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-c08 |
+| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-d01 |
 | Lane tile setup slack, SS / TT / FF | at least 0 | +41.6 / +204.3 / +227.4 ps, both modes | tile-r04 |
 | Lane tile hold slack, SS / TT / FF | at least 0 | +23.9 / +14.7 / +4.5 ps, both modes | tile-r04 |
 | Tile insertion delay | at most 200 ps | 197.1 ps at the latest register, 170.1 ps mean (SS) | tile-r04, `make tile-clock-report` |
@@ -20,14 +20,16 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Tile edge registers | west early, east late, within 30 ps of the mean | west -3.4 ps, east +22.2 ps | tile-r04, `make tile-clock-report` |
 | Tile static IR drop | the tile's 0.5% share of 2% | 0.26% VDD, 0.25% VSS | tile-r04 |
 | Tile DRC, LVS, router violations | none | 0, clean, 0 | tile-r04 |
-| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-c08 |
-| Top setup slack, SS / TT / FF | at least 0 | -439 / -286 / -192 ps (337 endpoints at SS) | top-c08 |
-| Top hold slack, SS / TT / FF | at least 0 | -119 / -119 / -122 ps (851 endpoints at FF) | top-c08 |
-| Top insertion to tile pins, spread | 395 ps, 15 ps | 461.8 ps, 47.0 ps | top-c08, `make tiler-clock-report` |
-| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 855.9 ps, 519.9 ps, 494.1 ps | top-c08, `make tiler-clock-report` |
-| Top routing | no violations | 90 router violations (west edge of the first tile column), 0 global-route overflow | top-c08 |
-| Top utilization | | 77.0% of the core, macros included | top-c08 |
-| Tile models against flat timing | within 10 ps on every tile-boundary path | not run on the routed top | |
+| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-d01 |
+| Top setup slack, SS / TT / FF | at least 0 | -306 / -74 / met (699 endpoints at SS) | top-d01 |
+| Top hold slack, SS / TT / FF | at least 0 | -107 / -41 / -50 ps (1,147 endpoints at FF) | top-d01 |
+| Top port skew at `clk` | 5% of the period, 47 ps | 96 ps at SS (top-c08: 365 ps) | top-d01 |
+| Top static IR drop | the top's 1.5% share of 2% | 3.85% VDD, 4.01% VSS, at the east tag banks | top-d01 |
+| Top insertion to tile pins, spread | 395 ps, 15 ps | 655.6 ps, 40.8 ps | top-d01, `make tiler-clock-report` |
+| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 950.9 ps, 232.9 ps, 950.9 ps | top-d01, `make tiler-clock-report` |
+| Top routing | no violations | 184 router violations and 25 shorts at the intake's M6 pins in the west end, none at the tile edges; 0 global-route overflow | top-d01 |
+| Top utilization | | 77.1% of the core, macros included | top-d01 |
+| Tile models against flat timing | within 10 ps on every tile-boundary path | up to +66.3 ps setup and +41.9 ps hold at SS, +31.0 and +24.5 ps at FF (models optimistic) | top-c08, `make flat-timing` |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-03, tile-r04 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | bench-03, tile-r04 |
@@ -48,14 +50,17 @@ Closed:
 - The tile's views: LEF, GDS, Liberty at SS, TT and FF written one corner a session from the SDC without set_driving_cell, the mean clock latency, and the pin-order file (`lane_tile.pins`, written with the views).
 - `make tile-clock-report` meets all five tile clock targets on tile-r04 and fails on a tile without its tree.
 - Scan: eight location-ordered chains in each tile with a lockup latch at each scan output, four chains of the top's own flops, and `scan_en` passed through each tile. `scripts/scan_shift_sim.sh` shifted a pattern through all 20 chains of the routed top (top-c08) with the routed tile's netlist (tile-r04) in all 16 places, in 364 s; it fails on a tile with one chain broken (in CI) and on a top with chain 17 broken (previous run).
-- The top level is routed, filled and streamed (top-c08), and `signoff run` has run on it in full, in both modes.
+- The top level is routed, filled and streamed (top-d01), with every check of `signoff run` but drc and the function checks run on it; its last full run, in both modes with drc, is top-c08's. Its structure, grid, placement, macros, equivalence, crossings, power, corners, SDC, constraint and exception checks pass. The middle channel's pipes are held along the channel for placement, the top's M5 and M6 straps stop short of the tile edges, and every clock tree is brought to one latency (run record "Top level: pipes, one clock latency, strap halo").
+- `make tiler-scan` shifts a pattern through all 20 chains of the routed top-d01 (424 s).
 - `make four-state` runs the top RTL in Icarus with all registers unknown at start and finds no control output unknown after reset; it fails when one register's reset is removed.
+- `make tiler-well-taps` and `make tiler-abutting-nets` stand in for two sign-off items that the command can't judge on this design (below); both pass on top-d01 and fail on their bad inputs.
 
 Open:
 
-- Top sign-off (top-c08, `signoff run`, both modes): SIGNOFF FAIL, 19 checks pass. Misses: setup -439 ps at SS (credit pipe into the counters, 337 endpoints) and hold -122 ps at FF (last tiles into the reorder landing registers, 851 endpoints), since hold repair stopped at the resizer's buffer cap of 9,250 buffers; port skew of 365 ps at `clk`; 9 slew misses; the four clock root buffers stand against their rows' rails (VDD to VSS shorts and opens, so `ir` could not run), which `clock_tree.tcl` and the `eco_orient.tcl` stage of commit `697bd6c` fix but no top has been built from; 90 router violations and 10 M6 bends at the first tile column's west edge; 8,260 nets without parasitics (the abutting tile pins); 2,976 n-wells without a tap; 62 unread AXI inputs and 2 constant outputs not listed under `[[allow]]`; `scan_in[19]` without a port buffer. These stand in `signoff/pending`.
-- Top clock targets: 7 of 9 missed (table above). The east register tree arrives about 190 ps after the tile flops, and the AXI tree 230 ps before them.
-- Flat timing across both levels has not run on the routed top.
+- Top sign-off (top-d01): setup -306 ps at SS (699 endpoints: the core reset and the scissor across the die, input ports into clock gates), hold -107 ps at SS and -50 ps at FF (1,147 endpoints, mostly scan paths), output setup -69 ps at 16 tile scan outputs, port skew 96 ps at `clk` against 47, 7 slew misses, static drop 3.85% on VDD and 4.01% on VSS against 1.5% at the east tag banks, 184 router violations and 25 shorts in a crowd of hold buffers at the intake's M6 input pins in the west end. drc was started on top-d01 and had not finished; top-c08's drc found 10 M6 bends, at the tile edge that top-d01's strap halo clears. These stand in `signoff/pending`.
+- Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d01) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them.
+- Top clock targets: 7 of 9 missed (table above). The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets.
+- Flat timing: on top-c08 the tile models are optimistic against flat timing by up to 41.9 ps on hold and 66.3 ps on setup at SS, against the 10 ps limit; the cause is not found, and it has not run on top-d01.
 - `make signoff` from a clean clone ran the tile to GDS in 4,298 s and its views in 97 s at 4 threads, and was stopped during the tile's sign-off; its full run time is not known.
 - The top's own hand-off views (LEF, Liberty) are not written.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (total about 526,000 cells against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
@@ -74,6 +79,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME` with the ASA
 | `make tile-clock-report`, `make tile-scan` | The tile's clock targets and scan shift simulation |
 | `make tiler-final` | The top to GDS on the tile's views, in `build/flow/tiler` |
 | `make tiler-clock-report`, `make tiler-scan`, `make flat-timing` | The top's clock targets, scan shift simulation, and flat timing against the top on the tile's models |
+| `make tiler-well-taps`, `make tiler-abutting-nets` | The n-well taps of the top's GDS through the tiles, and the top's wireless nets between abutting tile pins; each has a `-bad` target that shows it failing |
 | `make four-state` | The four-state reset simulation of the top RTL |
 | `make signoff` | Everything above from a clean checkout, with the sign-off of both levels and each own check's bad input |
 
