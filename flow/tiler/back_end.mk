@@ -21,6 +21,8 @@ export REGISTER_STAGE_PS = 55
 export REGISTER_EARLY_PS = 0
 export TNS_END_PERCENT = 10
 export HOLD_SLACK_MARGIN = 10
+# The buffer that gives a scan input missing hold a net of its own (hold_repair.tcl)
+export SCAN_INPUT_BUFFER = BUFx2_ASAP7_75t_R
 # The AXI tree holds the divider's clock gate and the core-side registers that the AXI side
 # reads. The divider's phase register drives the clk_phase port as well as the gate's enable,
 # so it stays on the west tree with the other port registers (top-c08: 365 ps from their mean).

@@ -43,3 +43,55 @@ for { set index 1 } { $index < [llength $store] } { incr index } {
   create_blockage -soft -region [list $gap_left $y1 $gap_right $y2]
   puts [format "Soft blockage between setup store SRAMs from x %.3f to %.3f" $gap_left $gap_right]
 }
+
+# Take out the row next to each SRAM's halo, above and below
+# The power grid's M5 straps stop at the SRAM grid's halo, and a rail that runs just outside
+# the halo gets no via up to them where the via's enclosure would reach past a strap's end.
+# Under the second mask bank such a row (y = 125.28 um) ran 36 um between the tag bank's
+# halo and the core's edge without one via to M5, and its 74 cells read 3.79% of VSS drop
+# against a limit of 1.5% (top-d03). The rows that reach within one row of the halo are cut
+# over the SRAM's width here, before the taps go in, as the rows inside the halo are.
+proc cut_row_span { row x1 x2 } {
+  set block [ord::get_db_block]
+  set site [$row getSite]
+  set origin_x [lindex [$row getOrigin] 0]
+  set origin_y [lindex [$row getOrigin] 1]
+  set spacing [$row getSpacing]
+  set count [$row getSiteCount]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set left [expr { max(0, min($count, ($x1 - $origin_x) / $spacing)) }]
+  set right_start [expr { max(0, min($count, ($x2 - $origin_x + $spacing - 1) / $spacing)) }]
+  odb::dbRow_destroy $row
+  if { $left > 0 } {
+    odb::dbRow_create $block ${name}_l $site $origin_x $origin_y $orient $direction $left $spacing
+  }
+  if { $right_start < $count } {
+    odb::dbRow_create $block ${name}_r $site [expr { $origin_x + $right_start * $spacing }] \
+      $origin_y $orient $direction [expr { $count - $right_start }] $spacing
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cut 0
+foreach inst [$block getInsts] {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr { [$box xMin] - [ord::microns_to_dbu $halo_x] }]
+  set x2 [expr { [$box xMax] + [ord::microns_to_dbu $halo_x] }]
+  set reach [expr { [ord::microns_to_dbu $halo_y] + $row_height }]
+  foreach band [list [list [expr { [$box yMin] - $reach }] [$box yMin]] \
+                     [list [$box yMax] [expr { [$box yMax] + $reach }]]] {
+    lassign $band y1 y2
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if { [$area yMax] > $y1 && [$area yMin] < $y2 && [$area xMax] > $x1 && [$area xMin] < $x2 } {
+        cut_row_span $row $x1 $x2
+        incr cut
+      }
+    }
+  }
+}
+puts "Cut $cut rows over the SRAMs' width, next to their halo"

@@ -1,14 +1,24 @@
-# Shetland-TLR top hold repair, one corner a session
+# Shetland-TLR top setup and hold repair, one corner a session
 
 # With both corners loaded, OpenSTA gives axi_clk at the fast corner the slow corner's latency
 # up to the divider's clock gate. The tree step's hold repair then saw a 514 ps miss at the
 # AXI registers' scan inputs that single-corner timing puts at 46 ps, and spent 10,240
 # iterations and 11,229 buffers on misses of that kind (top-d01), which crowded the intake's
-# pins and pushed the input paths 160 ps over setup. So hold is repaired here with one corner
-# loaded a session, as sign-off times it: the slow corner first, then the fast one.
+# pins and pushed the input paths 160 ps over setup. So setup and hold are repaired here with
+# one corner loaded a session, as sign-off times them, in four passes: the slow corner, the
+# fast one, the slow one again and the fast one again.
+#
+# The fast session sees no slow-corner setup, and its hold buffers cost slow-corner setup that
+# it cannot weigh: top-d02 read -475.7 ps at SS after it, at an intake clock gate. The second
+# slow pass repairs that setup again, keeping the hold buffers, and the second fast pass mends
+# the hold that the second slow pass broke.
 set corner $::env(HOLD_CORNER)
 if { $corner ni {slow fast} } {
   error "HOLD_CORNER must be slow or fast"
+}
+set pass $::env(HOLD_PASS)
+if { $pass ni {1 2} } {
+  error "HOLD_PASS must be 1 or 2"
 }
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
@@ -16,6 +26,16 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(HOLD_SOURCE).odb
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Estimate the clock wires before reading the SDC
+# The SDC references the port budgets to the register that stands nearest the mean clock
+# arrival, and picks it when it is read. Picked with no wires estimated, that register stood
+# 223 ps early of the routed mean at FF, so that the flow met hold at scan_in[19] while
+# sign-off, which reads its parasitics first, missed it by 92.8 ps (top-d03). Every wire is
+# first estimated on the clock's layer, which gives the clock nets the values that they keep,
+# and the signal wires are estimated again once the SDC has named the clock nets.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -layer $::env(CTS_CLOCK_LAYER)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -31,18 +51,90 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "Hold repair: $corner corner, from $::env(HOLD_SOURCE).odb"
+puts "Hold repair: $corner corner, pass $pass, from $::env(HOLD_SOURCE).odb"
+
+proc report_slacks {} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Repair setup in the functional mode at the slow corner
+# Sign-off holds scan_en at 0 in the functional mode and at 1 in the shift mode, so it never
+# times scan_en as data. Left free during setup repair, its 3,000 paths to the scan enables
+# were the most of the misses (top-d01: down to -187 ps) and took the repair's effort. In the
+# second pass the buffers that hold repair placed are kept.
+proc repair_setup { pass } {
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+  set options {}
+  if { $pass == 2 } {
+    lappend options -skip_buffer_removal
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) {*}$options -verbose
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Give each scan input that misses hold a net of its own
+# A flop's output that feeds the next flop's scan input mostly feeds logic too. Hold repair
+# then strung its buffers ahead of the split, on the functional path as well: in top-d03 a
+# scan hop from a scissor register into the core reset synchronizer took 24 buffers on the
+# scissor register's output, which the paths into the counters shared, and those paths missed
+# setup at SS by 757 ps. A buffer right at such a scan input takes it off the shared net, so
+# that the hold buffers go on its own branch.
+proc isolate_scan_inputs { margin } {
+  set count 0
+  set ends [sta::find_timing_paths -path_delay min -slack_max [expr { $margin * 1e-12 }] \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  foreach end $ends {
+    set pin [$end pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[$iterm getMTerm] getName] ne "SI" } {
+      continue
+    }
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads < 2 } {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::env(SCAN_INPUT_BUFFER) -net [get_nets -of_objects $pin] \
+      -load_pins $pin -buffer_name scan_input_$count -net_name scan_input_${count}_net
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        [$other getInst] setLocation $x $y
+        [$other getInst] setPlacementStatus PLACED
+      }
+    }
+    incr count
+  }
+  puts "Hold repair: $count scan inputs that miss hold given nets of their own"
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Repair slew and capacitance with a margin first, at the slow corner
 # Routed wires run longer than the placement's estimate: top-d01 left seven pins 30 ps over
 # the slew limit after routing, which the tree step's repair had passed.
-if { $corner eq "slow" } {
+if { $corner eq "slow" && $pass == 1 } {
   repair_design -slew_margin 15 -cap_margin 15 -verbose
   estimate_parasitics -placement
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_slacks
+if { $corner eq "slow" } {
+  repair_setup $pass
+  report_slacks
+}
+isolate_scan_inputs $::env(HOLD_SLACK_MARGIN)
 
 # Buffers are capped at a share of the instances; each miss left stands in sign-off's report.
 # At 10% the fast session stopped with 5,090 buffers and 66.9 ps left (top-d02), mostly scan
@@ -55,9 +147,7 @@ if { [catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_slacks
 
 write_db $::env(RESULTS_DIR)/$::env(HOLD_TARGET).odb
 puts "Hold repair: done, $::env(HOLD_TARGET).odb written"

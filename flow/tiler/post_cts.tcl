@@ -203,28 +203,161 @@ lassign [tile_pin_latency] pin_mean pin_min pin_max
 puts [format "Clock tree: tile pins at %.1f ps (%.1f to %.1f), tile flops %.1f ps against %.1f ps" \
   $pin_mean $pin_min $pin_max [expr { $pin_mean + $tile_insertion }] $common]
 
+# Mean latency at the slow corner of one clock's registers whose names match a pattern
+# Synthesis names the scissor capture flops scissor_core at the top and the snapshot flops
+# snapshot_value in the counters, with a bit index and a cell suffix.
+proc clock_register_latency { clock_name pattern } {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if { ![dict exists $all $clock_name] } {
+    error "no register is clocked by $clock_name"
+  }
+  set values {}
+  dict for {pin corners} [dict get $all $clock_name] {
+    if { [regexp $pattern [get_full_name [$pin instance]]] } {
+      lappend values [dict get $corners slow]
+    }
+  }
+  if { [llength $values] == 0 } {
+    error "no register clocked by $clock_name matches $pattern"
+  }
+  return [expr { [::tcl::mathop::+ {*}$values] / [llength $values] * 1e12 }]
+}
+
+# The AXI root is delayed on its axi_clk registers alone
+# Its tree also holds the scissor capture and counter snapshot registers, which stand ahead
+# of the divider's clock gate and its subtree; their mean pulled the root later, which left
+# the axi_clk registers 91 ps after the other trees at SS (top-d03: 940.2 ps against 848.8).
+# They are matched to the axi_clk registers below.
 set targets [dict create clock_core_root [expr { $common - $::env(REGISTER_EARLY_PS) }] \
   clock_east_root [expr { $common - $::env(REGISTER_EARLY_PS) }] \
   clock_axi_root $common]
 dict for {root_name target} $targets {
-  set root_net [[[$block findInst $root_name] findITerm Y] getNet]
-  delay_to $root_name $target [list root_latency [$root_net getName]]
+  if { $root_name eq "clock_axi_root" } {
+    set measure [list clock_register_latency axi_clk {.}]
+  } else {
+    set root_net [[[$block findInst $root_name] findITerm Y] getNet]
+    set measure [list root_latency [$root_net getName]]
+  }
+  delay_to $root_name $target $measure
 }
+
+# Delay a set of clock pins to a target latency of the registers that a command measures
+# Each clock net that reaches the pins gets a branch buffer that drives only them, and then
+# stages of the delay buffer go in ahead of every branch buffer while the registers are more
+# than half a step short of the target.
+proc branch_driver { iterm } {
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      return [$other getInst]
+    }
+  }
+  error "no driver for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc delay_pins_to { label pins target measure } {
+  set block [ord::get_db_block]
+  set step $::env(REGISTER_DELAY_STEP_PS)
+  set latency [eval $measure]
+  if { $latency >= $target - $step / 2.0 } {
+    puts [format "Clock tree: %s at %.1f ps, not short of %.1f ps" $label $latency $target]
+    return
+  }
+  set groups [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] $pin
+  }
+  set heads {}
+  set index 0
+  dict for {net_name group} $groups {
+    set xs {}
+    set ys {}
+    foreach pin $group {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr { [::tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set y [expr { [::tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    insert_buffer -buffer_cell $::env(REGISTER_DELAY_BUFFER) \
+      -net [get_nets -of_objects [lindex $group 0]] -load_pins $group \
+      -buffer_name ${label}_branch_$index -net_name ${label}_branch_${index}_net
+    set first [sta::sta_to_db_pin [lindex $group 0]]
+    set head [branch_driver $first]
+    if { ![string match ${label}_branch_${index}* [$head getName]] } {
+      error "no branch buffer found ahead of the $label registers"
+    }
+    [$first getNet] setSigType CLOCK
+    $head setLocation $x $y
+    $head setPlacementStatus PLACED
+    lappend heads [list $head $x $y]
+    incr index
+  }
+  estimate_parasitics -placement
+  set latency [eval $measure]
+  set stages 1
+  while { $latency < $target - $step / 2.0 } {
+    if { $stages > 30 } {
+      error "$label not delayed to its target after 30 stages"
+    }
+    set next {}
+    foreach entry $heads {
+      lassign $entry head x y
+      set input [$head findITerm A]
+      set name ${label}_delay_[llength $next]_$stages
+      insert_buffer -buffer_cell $::env(REGISTER_DELAY_BUFFER) \
+        -net [get_nets -of_objects [get_pins [$head getName]/A]] \
+        -load_pins [get_pins [$head getName]/A] -buffer_name $name -net_name ${name}_net
+      set stage [branch_driver $input]
+      if { ![string match ${name}* [$stage getName]] } {
+        error "no delay stage found ahead of [$head getName]"
+      }
+      [$input getNet] setSigType CLOCK
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      lappend next [list $stage $x $y]
+    }
+    set heads $next
+    incr stages
+    estimate_parasitics -placement
+    set latency [eval $measure]
+  }
+  puts [format "Clock tree: %d branches of %d stages ahead of the %s registers, at %.1f ps against %.1f ps" \
+    [llength $heads] $stages $label $latency $target]
+}
+
+# Match the scissor capture and counter snapshot registers to the axi_clk registers
+# Both sets trade data with the axi_clk registers every AXI cycle and with the core's
+# registers, and the plan puts them on a branch matched to axi_clk within 30 ps. On the AXI
+# tree they stood 159.5 and 77.7 ps ahead of it (top-d03), and the scan hop and the paths from
+# the scissor registers into the dispatcher then took hold buffers that put the scissor paths
+# into the counters 757 ps over the period at SS. The snapshot registers stand behind their
+# own clock gate, which is delayed as a whole; the scissor registers are delayed at their
+# clock pins.
+set axi_target [clock_register_latency axi_clk {.}]
+set scissor_pattern {^scissor_core(\\?\[|\$|$)}
+set snapshot_pattern {^u_counters[/.]snapshot_value(\\?\[|\$|$)}
+set scissor_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if { [regexp $scissor_pattern [get_full_name [$pin instance]]] } {
+    lappend scissor_pins $pin
+  }
+}
+if { [llength $scissor_pins] == 0 } {
+  error "no scissor capture register found"
+}
+delay_pins_to scissor_match $scissor_pins $axi_target \
+  [list clock_register_latency clk $scissor_pattern]
+delay_pins_to snapshot_match [get_pins u_counters/u_snapshot_gate/u_icg/CLK] $axi_target \
+  [list clock_register_latency clk $snapshot_pattern]
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup in the functional mode, and legalize
-# Sign-off holds scan_en at 0 in the functional mode and at 1 in the shift mode, so it never
-# times scan_en as data. Left free during setup repair, its 3,000 paths to the scan enables
-# were the most of the misses (top-d01: down to -187 ps) and took the repair's effort. Setup
-# binds at the slow corner, whose latencies both corners loaded here give right.
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
-repair_timing_helper -setup
-unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-# Hold is repaired after this step, one corner a session (hold_repair.tcl).
-estimate_parasitics -placement
+# Setup and hold are repaired after this step, one corner a session (hold_repair.tcl)
+# With both corners loaded, axi_clk gets one corner's latency up to the divider at the other
+# too, which showed setup misses of 234 ps between the AXI registers and the counters at the
+# global route of top-d02 and a 514 ps hold miss that single-corner timing puts at 46 ps.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

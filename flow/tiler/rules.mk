@@ -83,18 +83,25 @@ $(TILER_WORK)/place_dp.stamp: $(TILER_WORK)/place_gp.stamp
 	@echo "$$(date -u +%FT%TZ) detailed placement: $(TILER_RESULTS)/3_5_place_dp.odb" >> $(TILER_STATUS)
 	touch $@
 
-# Clock tree, from the legal placement, then hold repair at each corner alone
-# The tree step writes 4_1_cts.odb; hold is repaired from it at the slow corner and then at
-# the fast one, each in a session with only that corner loaded, and the result is 4_cts.odb.
+# Clock tree, from the legal placement, then setup and hold repair at each corner alone
+# The tree step writes 4_1_cts.odb; setup and hold are repaired from it at the slow corner,
+# then hold at the fast one, then setup and hold at the slow one and hold at the fast one
+# again, each in a session with only that corner loaded, and the result is 4_cts.odb.
 $(TILER_WORK)/cts.stamp: $(TILER_WORK)/place_dp.stamp $(TILER_WORK)/cts.sha256
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" clean_cts
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-3_place do-3_place.sdc do-cts
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/hold_repair.tcl \
-	  RUN_LOG_NAME_STEM=4_2_hold_slow HOLD_CORNER=slow HOLD_SOURCE=4_1_cts HOLD_TARGET=4_2_hold_slow
+	  RUN_LOG_NAME_STEM=4_2_hold_slow HOLD_CORNER=slow HOLD_PASS=1 HOLD_SOURCE=4_1_cts HOLD_TARGET=4_2_hold_slow
 	grep -q "^Hold repair: done" $(TILER_LOGS)/4_2_hold_slow.log
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/hold_repair.tcl \
-	  RUN_LOG_NAME_STEM=4_3_hold_fast HOLD_CORNER=fast HOLD_SOURCE=4_2_hold_slow HOLD_TARGET=4_cts
+	  RUN_LOG_NAME_STEM=4_3_hold_fast HOLD_CORNER=fast HOLD_PASS=1 HOLD_SOURCE=4_2_hold_slow HOLD_TARGET=4_3_hold_fast
 	grep -q "^Hold repair: done" $(TILER_LOGS)/4_3_hold_fast.log
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/hold_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_4_setup_slow HOLD_CORNER=slow HOLD_PASS=2 HOLD_SOURCE=4_3_hold_fast HOLD_TARGET=4_4_setup_slow
+	grep -q "^Hold repair: done" $(TILER_LOGS)/4_4_setup_slow.log
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/hold_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_5_hold_fast HOLD_CORNER=fast HOLD_PASS=2 HOLD_SOURCE=4_4_setup_slow HOLD_TARGET=4_cts
+	grep -q "^Hold repair: done" $(TILER_LOGS)/4_5_hold_fast.log
 	@echo "$$(date -u +%FT%TZ) clock tree: $(TILER_RESULTS)/4_cts.odb" >> $(TILER_STATUS)
 	touch $@
 
