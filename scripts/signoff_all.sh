@@ -41,7 +41,8 @@ signoff_level() {
   verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
   rm -f "$log"
   echo "verdict: ${verdict:-none}"
-  [ "$verdict" = "SIGNOFF PASS" ]
+  # The verdict line names the design and the counts after the verdict itself
+  [[ "$verdict" == "SIGNOFF PASS "* || "$verdict" == "SIGNOFF PASS" ]]
 }
 
 # Build the lane tile to GDS and its views
