@@ -238,7 +238,13 @@ their mean). It costs the clock targets: the tile pins, every flop and the
 ``axi_clk`` flops arrive later than their budgets. Held at 400 ps under the
 divided clock's cap (top-d01, first tree), the AXI tree's scissor capture
 registers launched 430 ps before the dispatcher's registers, and the hold
-buffers that this took broke setup on the scissor paths. The clock divider's phase register, which drives the
+buffers that this took broke setup on the scissor paths. The AXI root is
+therefore delayed on its ``axi_clk`` registers alone, and the scissor capture
+registers (branch buffers at their clock pins) and the snapshot registers
+(stages ahead of their clock gate) are then delayed to the ``axi_clk`` mean
+(top-d04: within 18.5 and 27.0 ps at the tree step; 89.8 and 81.4 ps after
+routing, where the subtree below the divider's gate came 152 ps later than
+its estimate). The clock divider's phase register, which drives the
 ``clk_phase`` port as well as the gate's enable, is on the west tree with the
 other port registers.
 

@@ -419,3 +419,23 @@ tree and routing.
      - 0
      - IR VDD 1.13% (passes), VSS 3.79%
      - top_corners
+   * - top-d04
+     - tiler
+     - routed from synthesis, AXI branch matched, four single-corner repair passes
+     - -188.6 (second slow pass)
+     - -142,399
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 10,676 hold buffers, 943 scan-input buffers
+     - top_d04
+   * - top-d04 sign-off
+     - tiler
+     - routed, streamed, every sign-off check with --record
+     - -270
+     - -41,010
+     - -31 (FF)
+     - 0
+     - 0
+     - IR passes (VDD and VSS)
+     - top_d04

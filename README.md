@@ -4,15 +4,15 @@ Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record
 
 ![Routed lane tile, run tile-r04: 79.056 x 102.6 um, M1 to M6](runs/tile_route_04.png)
 
-The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04. The top level is routed to GDS twice this round, each with a sign-off run of every layout and timing check, drc included, and top-d03 also with the function checks, which pass (only rebuilt and record were not run): top-d02 (commit `86ca3e4`) passes routing, drc and LVS but for a 'tool:' row, and top-d03 (commit `73c13ae`, a denser power grid) also meets the VDD drop limit. Both fail setup and hold timing, port skew and slew, and top-d03 the VSS drop on one row; the top's clock targets are missed. Status lists every miss.
+The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04, and again on the tile rebuilt from a clean clone. The latest top level, top-d04 (commit `75705d9`), is routed to GDS and `signoff run` ran every check on it in one run: 24 checks pass, drc, routing, IR drop (VDD 1.13%, VSS 1.12%) and the function checks among them, LVS and parasitics fail only their 'tool:' rows, and slack (setup -270 ps at SS, hold -31 ps at FF, shift-mode hold -254 ps), clocks (port skew 134 ps) and electrical (slew) fail. The top's clock targets are missed. Status lists every miss.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `bench-03` ran on commit `6ed7bff`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
+Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `bench-03` ran on commit `6ed7bff`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-d02, top-d03 |
+| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-d04 |
 | Lane tile setup slack, SS / TT / FF | at least 0 | +41.6 / +204.3 / +227.4 ps, both modes | tile-r04 |
 | Lane tile hold slack, SS / TT / FF | at least 0 | +23.9 / +14.7 / +4.5 ps, both modes | tile-r04 |
 | Tile insertion delay | at most 200 ps | 197.1 ps at the latest register, 170.1 ps mean (SS) | tile-r04, `make tile-clock-report` |
@@ -20,15 +20,15 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Tile edge registers | west early, east late, within 30 ps of the mean | west -3.4 ps, east +22.2 ps | tile-r04, `make tile-clock-report` |
 | Tile static IR drop | the tile's 0.5% share of 2% | 0.26% VDD, 0.25% VSS | tile-r04 |
 | Tile DRC, LVS, router violations | none | 0, clean, 0 | tile-r04 |
-| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-d03 |
-| Top setup slack, SS / TT / FF | at least 0 | -428 / -123 ps / met (911 endpoints at SS); top-d03: -757 / -182 ps / met | top-d02, top-d03 |
-| Top hold slack, SS / TT / FF | at least 0 | met / -30 / -86 ps (445 endpoints at FF); top-d03: -47 / -72 / -93 ps | top-d02, top-d03 |
-| Top port skew at `clk` | 5% of the period, 47 ps | 130 / 136 / 142 ps at SS / TT / FF, 50 of 674 registers over (top-d01: 96 ps at SS, 624 over at FF) | top-d02 |
-| Top static IR drop | the top's 1.5% share of 2% | VDD 1.13%, VSS 3.79% on one row under a mask bank (top-d02, old grid: 3.85% and 4.01%) | top-d03 |
-| Top insertion to tile pins, spread | 395 ps, 15 ps | 716.2 ps, 39.3 ps | top-d02, `make tiler-clock-report` |
-| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 982.8 ps, 253.2 ps, 979.5 ps | top-d02, `make tiler-clock-report` |
-| Top routing | no violations | 0 router violations, routing and drc pass, 0 global-route overflow | top-d02, top-d03 |
-| Top utilization | | 77.0% of the core, macros included (top-d03: 77.1%) | top-d02 |
+| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-d04 |
+| Top setup slack, SS / TT / FF | at least 0 | -270 / -19 ps / met (850 endpoints at SS); top-d03: -757 / -182 ps / met | top-d04, top-d03 |
+| Top hold slack, SS / TT / FF | at least 0 | -43 / -38 / -31 ps (286 endpoints at FF); shift mode -254 / -205 / -171 ps at the AXI inputs; top-d03: -47 / -72 / -93 ps | top-d04, top-d03 |
+| Top port skew at `clk` | 5% of the period, 47 ps | 134 / 126 / 130 ps at SS / TT / FF, 383 of 675 registers over at SS; `axi_clk` 8 ps | top-d04 |
+| Top static IR drop | the top's 1.5% share of 2% | VDD 1.13%, VSS 1.12% (top-d03: VSS 3.79% on one row under a mask bank) | top-d04 |
+| Top insertion to tile pins, spread | 395 ps, 15 ps | 715.1 ps, 38.3 ps | top-d04, `make tiler-clock-report` |
+| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 999.0 ps, 310.0 ps, 999.0 ps | top-d04, `make tiler-clock-report` |
+| Top routing | no violations | 0 router violations, routing and drc pass, 0 global-route overflow | top-d04 |
+| Top utilization | | 77.1% of the core, macros included | top-d04 |
 | Tile models against flat timing | within 10 ps on every tile-boundary path | up to +65.1 ps setup and +41.5 ps hold at SS, +29.5 and +24.5 ps at FF (models optimistic; cause in the run record) | top-d02, `make flat-timing` |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-03, tile-r04 |
@@ -50,20 +50,21 @@ Closed:
 - The tile's views: LEF, GDS, Liberty at SS, TT and FF written one corner a session from the SDC without set_driving_cell, the mean clock latency, and the pin-order file (`lane_tile.pins`, written with the views).
 - `make tile-clock-report` meets all five tile clock targets on tile-r04 and fails on a tile without its tree.
 - Scan: eight location-ordered chains in each tile with a lockup latch at each scan output, four chains of the top's own flops, and `scan_en` passed through each tile. `scripts/scan_shift_sim.sh` shifted a pattern through all 20 chains of the routed top (top-c08) with the routed tile's netlist (tile-r04) in all 16 places, in 364 s; it fails on a tile with one chain broken (in CI) and on a top with chain 17 broken (previous run).
-- The top level is routed, filled and streamed without a router violation (top-d02 and top-d03), and `signoff run` ran every check but the function checks on both, in both modes with drc. Routing, drc, structure, grid, placement, macros, equivalence, crossings, power, corners, SDC, constraint and exception checks pass, and LVS passes but for its 'tool:' row. Hold is repaired with one corner loaded a session (the tree step's two-corner session had chased a 514 ps hold miss that is 46 ps alone), and the register trees are delayed by stages of the east trunk's kind, so that they stand within 37 ps of each other at FF as well as at SS (run record "Top level: repair one corner a session, trunk-like root delays, denser grid").
-- The scan shift passes on all 20 chains of the routed top-d02 (412 s) and top-d03 (372 s), run with the commands of `make tiler-scan`.
+- The top level is routed, filled and streamed without a router violation (top-d02, top-d03, top-d04). On top-d04 `signoff run` ran every check in one run, both modes, with `--record` (figures in `runs/signoff.csv`): lock, size, design, placement, structure, grid, equivalence, crossings, corners, bench, coverage, power, IR drop, exceptions, constraints, SDC, macros, gate-level simulation, routing, RTL, mutants, levels, goals and drc pass, and LVS and parasitics fail only their 'tool:' rows (run record "Top level: matched AXI branch, scan-input buffers, setup one corner a session").
+- Both rails meet the static drop limit on top-d04 (VDD 1.13%, VSS 1.12%): the rows that ran just outside an SRAM grid's halo without a via to M5 are cut.
+- Setup is repaired with one corner loaded a session, in four passes, and a scan input that misses hold on a shared net gets a buffer of its own first; the repair sessions estimate the clock wires before reading the SDC, so that the port budgets reference the register that sign-off picks. Against top-d03, setup at SS went from -757 to -270 ps and hold at FF from -93 to -31 ps. Hold is repaired with one corner loaded a session (the tree step's two-corner session had chased a 514 ps hold miss that is 46 ps alone), and the register trees are delayed by stages of the east trunk's kind, so that they stand within 37 ps of each other at FF as well as at SS (run record "Top level: repair one corner a session, trunk-like root delays, denser grid").
+- The scan shift passes on all 20 chains of the routed top-d02 (412 s), top-d03 (372 s) and top-d04 (446 s, `make tiler-scan`).
 - `make four-state` runs the top RTL in Icarus with all registers unknown at start and finds no control output unknown after reset; it fails when one register's reset is removed.
-- `make tiler-well-taps` and `make tiler-abutting-nets` stand in for two sign-off items that the command can't judge on this design (below); both pass on top-d02 and top-d03 and fail on their bad inputs.
-- The VDD static drop meets the limit on top-d03 (1.13%) with M7 straps every 2.7 um, a 10.8 um M8/M9 mesh and M5 straps over each SRAM.
-- The top's hand-off views (LEF, Liberty at SS, TT and FF written one session a corner, netlist, SPEF, SDC, GDS, pin order) are written by `make tiler-views`; top-d03's were written with its commands in `build/views_top`.
+- `make tiler-well-taps` and `make tiler-abutting-nets` stand in for two sign-off items that the command can't judge on this design (below); both pass on top-d02, top-d03 and top-d04 and fail on their bad inputs.
+- The top's hand-off views (LEF, Liberty at SS, TT and FF written one session a corner, netlist, SPEF, SDC, GDS, pin order) are written by `make tiler-views`, last for top-d04 in `build/views_top`.
 
 Open:
 
-- Top sign-off (top-d02 and top-d03, in `signoff/pending`): setup at SS -428 ps on top-d02 (911 endpoints: `in_valid` and `out_ready` into the counters and clock gates, the scissor registers into the counters and edge functions, the core reset across the die) and -757 ps on top-d03, whose west tree the tree builder made with leaves up to 1,041 ps; hold -86 ps at FF on top-d02 (445 endpoints, scan inputs between trees) and -47 / -93 ps at SS / FF on top-d03; hold in the shift mode at the AXI inputs (-218 ps); output setup at the 16 tile scan outputs (-75 ps); port skew 130 ps (50 registers at the late end of the west tree); slew on a few clock leaves; on top-d03 the VSS drop of 3.79% on one row under a mask bank, whose rails the SRAM grid's halo leaves without a via to M5. The fast corner's hold repair costs the slow corner setup that its session does not see.
+- Top sign-off (top-d04, in `signoff/pending`): setup at SS -270 ps (850 endpoints: `in_valid` into the counters and the intake's record gate, behind hold buffers on the input itself; the core reset synchronizer into the reorder's valid bits across the die; the edge functions; `out_ready` into the drain's clock gates, which stand about 230 ps before the reference register); output setup at the 16 tile scan outputs (-100 ps); hold -43 / -38 / -31 ps at SS / TT / FF; shift-mode hold -254 ps at the AXI inputs, since after routing the `axi_clk` registers stand 154 ps after the `clk` mean where the tree step had estimated 842 ps against 832 ps; port skew 134 ps (383 of 675 registers); slew on 26 intake data pins at SS (the second slow repair pass repairs setup and not slew) and on 2 clock pins at TT. The fast pass's hold buffers cost the slow corner 227 ps of setup before the second slow pass. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires.
 - Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01, and both items still fail there and on top-d02 and top-d03.
 - Top clock targets: 7 of 9 missed (table above). The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
-- Flat timing (top-d02): the tile models are optimistic against flat timing by up to 41.5 ps on hold and 65.1 ps on setup at SS, against the 10 ps limit. `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`); an early view or a derate on the model arcs sized from that spread is not done.
-- `make signoff` from a clean clone ran the tile to GDS in 4,298 s and its views in 97 s at 4 threads, and was stopped during the tile's sign-off; its full run time is not known.
+- Flat timing (top-d02; not run on top-d04): the tile models are optimistic against flat timing by up to 41.5 ps on hold and 65.1 ps on setup at SS, against the 10 ps limit. `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`); an early view or a derate on the model arcs sized from that spread is not done.
+- `make signoff` from a clean clone of `cc7c784` at 8 threads: the tile to GDS in 2,848 s, its views in 91 s, its sign-off in 1,378 s (SIGNOFF PASS, with the same figures as tile-r04, which the script then counted as a failure; fixed in `1eed79f`), the tile's scan and clock steps in 141 s. The top's flow was ended after 5,280 s, in its detailed route, by the kernel for memory (19 GB) while top-d04's sign-off ran beside it; the run went on and built the top again. The full run time in one pass is not known.
 - The top's hand-off Liberty is written from a top that misses timing, and no check reads it yet.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (total about 526,000 cells against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
 - Seven top mutants survive, each with its reason in the run record "Bench and mutants".
@@ -79,7 +80,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME` with the ASA
 | `make tile-views` | The routed tile's LEF, GDS, Liberty at SS, TT and FF and mean clock latency, in `build/views` |
 | `signoff run signoff/lane_tile.toml` | The tile's full sign-off |
 | `make tile-clock-report`, `make tile-scan` | The tile's clock targets and scan shift simulation |
-| `make tiler-final` | The top to GDS on the tile's views, in `build/flow/tiler`; setup and hold are repaired after the tree step one corner a session |
+| `make tiler-final` | The top to GDS on the tile's views, in `build/flow/tiler`; setup and hold are repaired after the tree step in four passes, one corner a session |
 | `make tiler-views` | The routed top's hand-off views in `build/views_top` |
 | `make tiler-clock-report`, `make tiler-scan`, `make flat-timing` | The top's clock targets, scan shift simulation, and flat timing against the top on the tile's models |
 | `make tiler-well-taps`, `make tiler-abutting-nets` | The n-well taps of the top's GDS through the tiles, and the top's wireless nets between abutting tile pins; each has a `-bad` target that shows it failing |
