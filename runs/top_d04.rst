@@ -12,16 +12,17 @@ What top-d03 showed
 -------------------
 
 - **Hold buffers on the functional path.** Top-d03's worst setup path at SS
-  (-757 ps, ``scissor_core[34]`` into ``u_counters/count[60]``) held 33 hold
+  (-757 ps, ``scissor_core[34]`` into ``u_counters/count[60]``) held 34 hold
   buffers, about 1 ns at SS. Timed at FF on its sign-off parasitics
   (exploratory), the first 19 of them serve the scan hop from
   ``scissor_core[34]`` into ``u_core_reset_sync/logic_stage/SI``: the
   scissor register was clocked at 533 ps and the synchronizer at 802 ps, and
   hold repair put the buffers on the register's output, ahead of the split
-  into the dispatcher's logic. The dispatcher's registers (664 ps) needed
-  about 50 ps of hold at FF from the same register as well. Of the 1,151
-  endpoints that missed setup at SS, 741 had hold buffers on the path; the
-  121 with 15 or more averaged -466 ps.
+  into the dispatcher's logic. The dispatcher's registers (664 ps) read
+  162 to 189 ps of hold slack at FF through about 210 ps of those buffers,
+  so they needed about 50 ps as well. In a session at SS with ``scan_en``
+  left free (exploratory), 1,843 endpoints missed setup, 1,158 of them with
+  hold buffers on the path; the 121 with 15 or more averaged -466 ps.
 - **The AXI branch was out of step with itself.** The AXI root was delayed on
   the mean of all its registers, the scissor and snapshot registers included,
   which stand ahead of the divider's clock gate and its subtree. The axi_clk
@@ -123,7 +124,7 @@ ps, 800 endpoints; the worst is ``in_valid`` into the intake's record gate,
 behind 13 hold buffers on the input itself, against a gate clocked 229 ps
 before the reference register (``u_reorder/g_buffer[0].g_entry[3].
 entry_mask[40]``, 903.8 ps). The rest: the reorder's entry valid bits (256
-endpoints, from the core reset synchronizer), the edge functions (217), the
+endpoints; on top-d03 these paths start at the core reset synchronizer), the edge functions (217), the
 mask banks (163) and the counters from ``in_valid`` (53).
 
 Global route: 0 overflow, 620,705 um. Detailed route: 15,076 violations
@@ -206,7 +207,8 @@ What is left
 
 - **Setup at SS** (-270 ps, 850 endpoints): ``in_valid`` into the counters and
   the intake's record gate, behind hold buffers on the input itself; the
-  core reset synchronizer into the reorder's entry valid bits across the die;
+  reorder's entry valid bits (from the core reset synchronizer across the
+  die on top-d03);
   the edge functions; ``out_ready`` into the drain's clock gates. The input
   paths into clock gates want gates cloned next to their registers, so that
   each gate is clocked at its registers' latency, and the reset wants a

@@ -60,7 +60,7 @@ Closed:
 
 Open:
 
-- Top sign-off (top-d04, in `signoff/pending`): setup at SS -270 ps (850 endpoints: `in_valid` into the counters and the intake's record gate, behind hold buffers on the input itself; the core reset synchronizer into the reorder's valid bits across the die; the edge functions; `out_ready` into the drain's clock gates, which stand about 230 ps before the reference register); output setup at the 16 tile scan outputs (-100 ps); hold -43 / -38 / -31 ps at SS / TT / FF; shift-mode hold -254 ps at the AXI inputs, since after routing the `axi_clk` registers stand 154 ps after the `clk` mean where the tree step had estimated 842 ps against 832 ps; port skew 134 ps (383 of 675 registers); slew on 26 intake data pins at SS (the second slow repair pass repairs setup and not slew) and on 2 clock pins at TT. The fast pass's hold buffers cost the slow corner 227 ps of setup before the second slow pass. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires.
+- Top sign-off (top-d04, in `signoff/pending`): setup at SS -270 ps (850 endpoints: `in_valid` into the counters and the intake's record gate, behind hold buffers on the input itself; the reorder's entry valid bits, which top-d03 read from the core reset synchronizer across the die; the edge functions; `out_ready` into the drain's clock gates, which stand about 230 ps before the reference register); output setup at the 16 tile scan outputs (-100 ps); hold -43 / -38 / -31 ps at SS / TT / FF; shift-mode hold -254 ps at the AXI inputs, since after routing the `axi_clk` registers stand 154 ps after the `clk` mean where the tree step had estimated 842 ps against 832 ps; port skew 134 ps (383 of 675 registers); slew on 26 intake data pins at SS (the second slow repair pass repairs setup and not slew) and on 2 clock pins at TT. The fast pass's hold buffers cost the slow corner 227 ps of setup before the second slow pass. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires.
 - Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01, and both items still fail there and on top-d02 and top-d03.
 - Top clock targets: 7 of 9 missed (table above). The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
 - Flat timing (top-d02; not run on top-d04): the tile models are optimistic against flat timing by up to 41.5 ps on hold and 65.1 ps on setup at SS, against the 10 ps limit. `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`); an early view or a derate on the model arcs sized from that spread is not done.
