@@ -200,7 +200,12 @@ M5, so the matching done at the tree step did not hold. ``make
 tiler-well-taps``: 0 of 4,167 merged n-wells without a tap. ``make
 tiler-abutting-nets``: 8,260 nets without a wire, all between touching tile
 pins. The scan shift (``make tiler-scan``) passes on all 20 chains
-(446 s). The top's hand-off views were written by ``make tiler-views``.
+(446 s). ``make flat-timing`` on top-d04's sign-off netlist and parasitics
+(the tile's from tile-r04; the target stops at the first corner that fails,
+so FF ran by hand with its commands): the models read up to +62.9 ps of
+setup (row 0, column 0 ``job_in``) and +41.5 ps of hold (``res_out``) more
+than flat timing at SS, and +31.3 and +24.5 ps at FF; 121 and 119 of 122 pin
+groups differ by more than 10 ps. The top's hand-off views were written by ``make tiler-views``.
 
 What is left
 ------------

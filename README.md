@@ -29,7 +29,7 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 999.0 ps, 310.0 ps, 999.0 ps | top-d04, `make tiler-clock-report` |
 | Top routing | no violations | 0 router violations, routing and drc pass, 0 global-route overflow | top-d04 |
 | Top utilization | | 77.1% of the core, macros included | top-d04 |
-| Tile models against flat timing | within 10 ps on every tile-boundary path | up to +65.1 ps setup and +41.5 ps hold at SS, +29.5 and +24.5 ps at FF (models optimistic; cause in the run record) | top-d02, `make flat-timing` |
+| Tile models against flat timing | within 10 ps on every tile-boundary path | up to +62.9 ps setup and +41.5 ps hold at SS, +31.3 and +24.5 ps at FF (models optimistic; cause in the run record "Top level: repair one corner a session, trunk-like root delays, denser grid") | top-d04, `make flat-timing` |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-03, tile-r04 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | bench-03, tile-r04 |
@@ -63,7 +63,7 @@ Open:
 - Top sign-off (top-d04, in `signoff/pending`): setup at SS -270 ps (850 endpoints: `in_valid` into the counters and the intake's record gate, behind hold buffers on the input itself; the reorder's entry valid bits, which top-d03 read from the core reset synchronizer across the die; the edge functions; `out_ready` into the drain's clock gates, which stand about 230 ps before the reference register); output setup at the 16 tile scan outputs (-100 ps); hold -43 / -38 / -31 ps at SS / TT / FF; shift-mode hold -254 ps at the AXI inputs, since after routing the `axi_clk` registers stand 154 ps after the `clk` mean where the tree step had estimated 842 ps against 832 ps; port skew 134 ps (383 of 675 registers); slew on 26 intake data pins at SS (the second slow repair pass repairs setup and not slew) and on 2 clock pins at TT. The fast pass's hold buffers cost the slow corner 227 ps of setup before the second slow pass. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires.
 - Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01, and both items still fail there and on top-d02 and top-d03.
 - Top clock targets: 7 of 9 missed (table above). The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
-- Flat timing (top-d02; not run on top-d04): the tile models are optimistic against flat timing by up to 41.5 ps on hold and 65.1 ps on setup at SS, against the 10 ps limit. `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`); an early view or a derate on the model arcs sized from that spread is not done.
+- Flat timing (`make flat-timing` on top-d04's sign-off netlist and parasitics, FF run by hand with the target's commands, since the target stops at the first failing corner): the tile models are optimistic against flat timing by up to 41.5 ps on hold and 62.9 ps on setup at SS and 24.5 and 31.3 ps at FF, against the 10 ps limit (top-d02: 41.5 and 65.1 ps at SS). `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`); an early view or a derate on the model arcs sized from that spread is not done.
 - `make signoff` from a clean clone of `cc7c784` at 8 threads: the tile to GDS in 2,848 s, its views in 91 s, its sign-off in 1,378 s (SIGNOFF PASS, with the same figures as tile-r04, which the script then counted as a failure; fixed in `1eed79f`), the tile's scan and clock steps in 141 s. The top's flow was ended after 5,280 s, in its detailed route, by the kernel for memory (19 GB) while top-d04's sign-off ran beside it; the run went on and built the top again. The full run time in one pass is not known.
 - The top's hand-off Liberty is written from a top that misses timing, and no check reads it yet.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (total about 526,000 cells against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
