@@ -228,3 +228,55 @@ What is left
 - **Port skew**: 134 ps at SS, 383 of 675 port registers over 47 ps.
 - **Hold at FF**: -31 ps, 286 endpoints (top-d03: -93 ps, 700), the scissor
   registers from the AXI registers among them.
+
+``make signoff`` from a clean clone
+-----------------------------------
+
+Run from a clean clone of ``cc7c784`` at 8 threads, beside top-d04: 312
+minutes in all, 17 steps passed and 5 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Outcome
+   * - tile-final, tile-views
+     - 2,848 s, 91 s
+     - pass
+   * - tile-signoff
+     - 1,378 s
+     - SIGNOFF PASS with tile-r04's figures; counted as a failure by the
+       script's exact comparison (fixed in ``1eed79f``)
+   * - tile scan and clock report, with their bad inputs
+     - 141 s
+     - pass
+   * - top-final
+     - 5,280 s
+     - ended in the detailed route by the kernel for memory (19 GB), while
+       top-d04's sign-off ran beside it
+   * - top-views
+     - 4,144 s
+     - pass; it built the top again to GDS first
+   * - top-signoff
+     - 3,222 s
+     - fails as top-d03 does, with the same figures to the picosecond
+       (setup -757 ps, hold -166 ps); record fails against top-d04's figures
+   * - top scan, with its bad input
+     - 401 s, 427 s
+     - pass
+   * - top clock report, with its bad input
+     - 39 s, 26 s
+     - fails its targets; the bad input fails
+   * - well taps, abutting nets, four-state, with their bad inputs
+     - 126 s
+     - pass
+   * - flat-timing, with its bad input
+     - 633 s, 0 s
+     - fails at SS; see below
+
+Two weaknesses came out of it. ``make flat-timing`` stops at the first corner
+that fails, so FF is never timed. Its bad-input step then passed only because
+the FF figures that it copies were missing, not because the check rejected a
+bad input. The one-pass run time of ``make signoff`` is still not known.
+

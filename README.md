@@ -64,7 +64,7 @@ Open:
 - Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01, and both items still fail there and on top-d02 and top-d03.
 - Top clock targets: 7 of 9 missed (table above). The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
 - Flat timing (`make flat-timing` on top-d04's sign-off netlist and parasitics, FF run by hand with the target's commands, since the target stops at the first failing corner): the tile models are optimistic against flat timing by up to 41.5 ps on hold and 62.9 ps on setup at SS and 24.5 and 31.3 ps at FF, against the 10 ps limit (top-d02: 41.5 and 65.1 ps at SS). `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`); an early view or a derate on the model arcs sized from that spread is not done.
-- `make signoff` from a clean clone of `cc7c784` at 8 threads: the tile to GDS in 2,848 s, its views in 91 s, its sign-off in 1,378 s (SIGNOFF PASS, with the same figures as tile-r04, which the script then counted as a failure; fixed in `1eed79f`), the tile's scan and clock steps in 141 s. The top's flow was ended after 5,280 s, in its detailed route, by the kernel for memory (19 GB) while top-d04's sign-off ran beside it; the run went on and built the top again. The full run time in one pass is not known.
+- `make signoff` from a clean clone of `cc7c784` at 8 threads ran in 312 minutes, but not as one clean pass: 17 steps passed and 5 failed. The tile to GDS took 2,848 s, its views 91 s and its sign-off 1,378 s (SIGNOFF PASS with tile-r04's figures, which the script then counted as a failure; fixed in `1eed79f`). The top's flow was ended after 5,280 s, in its detailed route, by the kernel for memory (19 GB) while top-d04's sign-off ran beside it, and the next step (`tiler-views`, 4,144 s) built the top again to GDS. The top's sign-off took 3,222 s and reproduced top-d03's figures to the picosecond (setup -757 ps); it failed as top-d03 did, and its record check failed against top-d04's figures. The top's scan steps took 828 s, the clock report failed its targets, the well-tap and abutting-net steps passed, flat timing failed at SS (633 s), and the four-state steps passed. Two weaknesses were found: `make flat-timing` stops at the first corner that fails, so FF is never timed, and its bad-input step then passed only because the FF figures it copies were missing.
 - The top's hand-off Liberty is written from a top that misses timing, and no check reads it yet.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (total about 526,000 cells against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
 - Seven top mutants survive, each with its reason in the run record "Bench and mutants".
