@@ -23,14 +23,8 @@ signoff_check() {
   [ "$status" -eq 0 ] && [[ "$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 }
 
-# Expect a command to fail, for checks that must reject a bad input
-expect_failure() {
-  if "$@"; then
-    echo "the check passed a bad input"
-    return 1
-  fi
-  return 0
-}
+# A check that must reject a bad input passes only on its own verdict for that fault
+# (scripts/expect_reject.sh), so that a crash or a missing file never counts.
 
 # Count the outcome of one finished check
 record() {
@@ -71,12 +65,12 @@ top_function=$!
 # Take the lane tile through placement and hold it to the floorplan
 check tile-place make tile-place
 check tile-floorplan-targets make tile-check
-check tile-floorplan-check-rejects expect_failure make tile-check-bad
+check tile-floorplan-check-rejects scripts/expect_reject.sh '^FAIL  pin offsets: job_in\[5\]' make tile-check-bad
 check tile-views make tile-views TILE_VIEW_SOURCE=3_place
 check tile-scan make tile-scan TILE_VIEW_SOURCE=3_place
-check tile-scan-rejects expect_failure make tile-scan-bad TILE_VIEW_SOURCE=3_place
+check tile-scan-rejects scripts/expect_reject.sh '^scan_check: chain 3: FAIL' make tile-scan-bad TILE_VIEW_SOURCE=3_place
 check four-state make four-state
-check four-state-rejects expect_failure make four-state-bad
+check four-state-rejects scripts/expect_reject.sh '^four_state: FAIL, [0-9]+ errors shown' make four-state-bad
 check tile-early signoff_check signoff/lane_tile.toml --early build/flow/lane_tile/results/asap7/lane_tile/base/3_place.odb --out build/ci/early_lane_tile
 
 # Hold the top's constraints to its limits on the synthesized netlist

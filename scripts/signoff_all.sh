@@ -45,31 +45,34 @@ signoff_level() {
   [[ "$verdict" == "SIGNOFF PASS "* || "$verdict" == "SIGNOFF PASS" ]]
 }
 
+# A step that shows a check rejecting a bad input passes only on the check's own verdict for
+# that fault (scripts/expect_reject.sh), so that a crash or a missing file never counts.
+
 # Build the lane tile to GDS and its views
 step tile-final make tile-final NUM_CORES="$cores"
 step tile-views make tile-views NUM_CORES="$cores"
 step tile-signoff signoff_level lane_tile
 step tile-scan make tile-scan
-step tile-scan-rejects bash -c '! make tile-scan-bad'
+step tile-scan-rejects scripts/expect_reject.sh '^scan_check: chain 3: FAIL' make tile-scan-bad
 step tile-clock-report make tile-clock-report
-step tile-clock-report-rejects bash -c "! make tile-clock-report-bad"
+step tile-clock-report-rejects scripts/expect_reject.sh '^Clock report: FAIL, [0-9]+ of [0-9]+ targets missed' make tile-clock-report-bad
 
 # Build the top on the tile's views
 step top-final make tiler-final NUM_CORES="$cores"
 step top-views make tiler-views NUM_CORES="$cores"
 step top-signoff signoff_level tiler
 step top-scan make tiler-scan
-step top-scan-rejects bash -c '! make tiler-scan-bad'
+step top-scan-rejects scripts/expect_reject.sh '^scan_check: chain 17: FAIL' make tiler-scan-bad
 step top-clock-report make tiler-clock-report
-step top-clock-report-rejects bash -c '! make tiler-clock-report-bad'
+step top-clock-report-rejects scripts/expect_reject.sh '^Clock report: FAIL, [0-9]+ of [0-9]+ targets missed' make tiler-clock-report-bad
 step top-well-taps make tiler-well-taps
-step top-well-taps-rejects bash -c '! make tiler-well-taps-bad'
+step top-well-taps-rejects scripts/expect_reject.sh '^Well taps: FAIL$' make tiler-well-taps-bad
 step top-abutting-nets make tiler-abutting-nets
-step top-abutting-nets-rejects bash -c '! make tiler-abutting-nets-bad'
+step top-abutting-nets-rejects scripts/expect_reject.sh '^Abutting nets: FAIL$' make tiler-abutting-nets-bad
 step flat-timing make flat-timing
-step flat-timing-rejects bash -c '! make flat-timing-bad'
+step flat-timing-rejects scripts/expect_reject.sh '^Flat timing: FAIL, [0-9]+ of [0-9]+ pin groups differ' make flat-timing-bad
 step four-state make four-state
-step four-state-rejects bash -c '! make four-state-bad'
+step four-state-rejects scripts/expect_reject.sh '^four_state: FAIL, [0-9]+ errors shown' make four-state-bad
 
 echo "signoff_all: failed steps: ${failures[*]:-none}"
 echo "signoff_all: $passed passed, $failed failed in $(( (SECONDS - start_all) / 60 )) minutes"

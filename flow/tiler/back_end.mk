@@ -47,3 +47,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # first tile column, where the stubborn-tile iterations then cleared none. The router stops
 # after ten iterations and what is left stands in the sign-off report.
 export DETAILED_ROUTE_END_ITERATION = 10
+
+# Port registers (balance.tcl)
+# Sign-off holds the registers on port paths within 5% of the period (47 ps) of the clock's mean
+# arrival at every corner; the slow-corner session brings them within this of it.
+export PORT_REGISTER_TOLERANCE_PS = 30
+# A branch to more registers than this gets the stronger buffer
+export PORT_BRANCH_SMALL_LOADS = 8
+export PORT_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L

@@ -125,7 +125,9 @@ proc isolate_scan_inputs { margin } {
 # Repair slew and capacitance with a margin first, at the slow corner
 # Routed wires run longer than the placement's estimate: top-d01 left seven pins 30 ps over
 # the slew limit after routing, which the tree step's repair had passed.
-if { $corner eq "slow" && $pass == 1 } {
+# The second slow pass repairs them again, since the fast pass's hold buffers, weak cells on
+# long wires, left 26 intake data pins over the slew limit at SS (top-d04, 0.579 ns at most).
+if { $corner eq "slow" } {
   repair_design -slew_margin 15 -cap_margin 15 -verbose
   estimate_parasitics -placement
 }
