@@ -208,8 +208,100 @@ for { set stage 1 } { $stage < $east_stages } { incr stage } {
   set previous [output_net [tree_buffer clock_east_trunk_$stage $x $y $previous]]
 }
 set east_root [tree_buffer clock_east_root $east_x $east_y $previous]
+
+# Give the port registers trees of their own at each end
+# Sign-off holds every register on a port path within 5% of the period (47 ps) of the clock's
+# mean arrival. On the west and east trees they spread with those trees' leaves: on top-d04 the
+# intake's 344 port registers stood 58 ps after the mean, 33 counter registers behind in_valid
+# 111 ps after it and the drain's input registers 98 ps before it (134 ps in all at SS), and
+# the late ones drew hold buffers onto in_valid that put the input 270 ps over setup. A small
+# tree of their own at each end is shorter than the big ones, so its root can be delayed to
+# the common latency like the others. A port register behind a clock gate goes with its gate.
+# The registers are found as sign-off finds them in the functional mode, with the scan enable
+# held at 0.
+proc port_register_names {} {
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] ni {clk rst_n rst_axi_n} && [get_full_name $port] ne $::env(SCAN_ENABLE_PORT) } {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach end [sta::find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1] {
+    set inst [[$end pin] instance]
+    if { $inst ne "NULL" } {
+      dict set names [get_full_name $inst] $inst
+    }
+  }
+  foreach end [sta::find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+    foreach pin [[$end path] pins] {
+      if { [regexp {/(Q|QN)$} [get_full_name $pin]] } {
+        dict set names [get_full_name [$pin instance]] [$pin instance]
+        break
+      }
+    }
+  }
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  return $names
+}
+set port_names [port_register_names]
+set port_sinks [dict create]
+dict for {name sta_inst} $port_names {
+  set inst [sta::sta_to_db_inst $sta_inst]
+  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if { $net ne $clock_net } {
+    # Behind a clock gate: take the gate's clock pin, if the gate hangs on the clock net
+    set gate ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]] } {
+        set gate [[$other getInst] findITerm CLK]
+      }
+    }
+    if { $gate eq "" || [$gate getNet] ne $clock_net } {
+      continue
+    }
+    set clock_pin $gate
+  }
+  dict set port_sinks [[$clock_pin getInst] getName] $clock_pin
+}
+set west_port_sinks {}
+set east_port_sinks {}
+set kept_west {}
+set kept_east {}
+foreach iterm $west_sinks {
+  if { [dict exists $port_sinks [[$iterm getInst] getName]] } {
+    lappend west_port_sinks $iterm
+  } else {
+    lappend kept_west $iterm
+  }
+}
+foreach iterm $east_sinks {
+  if { [dict exists $port_sinks [[$iterm getInst] getName]] } {
+    lappend east_port_sinks $iterm
+  } else {
+    lappend kept_east $iterm
+  }
+}
+set west_sinks $kept_west
+set east_sinks $kept_east
+set west_port_root [tree_buffer clock_west_port_root [expr { $port_x - 4 }] [expr { $core_bottom + 1 }] $port_net]
+$west_port_root setPlacementStatus FIRM
+set east_port_root [tree_buffer clock_east_port_root [expr { $east_x + 2 }] $east_y $previous]
+puts [format "Clock tree: %d port registers, %d port sinks on the west port root and %d on the east one" \
+  [dict size $port_names] [llength $west_port_sinks] [llength $east_port_sinks]]
+
 set ::register_root_nets [list [[output_net $axi_root] getName] [[output_net $core_root] getName] \
-  [[output_net $east_root] getName]]
+  [[output_net $east_root] getName] [[output_net $west_port_root] getName] [[output_net $east_port_root] getName]]
 foreach iterm $axi_sinks {
   move_load $iterm [output_net $axi_root]
 }
@@ -218,6 +310,12 @@ foreach iterm $west_sinks {
 }
 foreach iterm $east_sinks {
   move_load $iterm [output_net $east_root]
+}
+foreach iterm $west_port_sinks {
+  move_load $iterm [output_net $west_port_root]
+}
+foreach iterm $east_port_sinks {
+  move_load $iterm [output_net $east_port_root]
 }
 puts [format "Clock tree: %d AXI-matched, %d west and %d east sinks, east root at %.1f %.1f um after %d trunk buffers" \
   [llength $axi_sinks] [llength $west_sinks] [llength $east_sinks] $east_x $east_y $east_stages]
