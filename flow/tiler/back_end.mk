@@ -26,7 +26,11 @@ export SCAN_INPUT_BUFFER = BUFx2_ASAP7_75t_R
 # The AXI tree holds the divider's clock gate and the core-side registers that the AXI side
 # reads. The divider's phase register drives the clk_phase port as well as the gate's enable,
 # so it stays on the west tree with the other port registers (top-c08: 365 ps from their mean).
-export AXI_MATCHED_REGISTERS = u_clock_div/u_clock_gate/* scissor_core* u_counters/snapshot* u_counters/u_snapshot_gate/*
+export AXI_MATCHED_REGISTERS = u_clock_div/u_clock_gate/*
+# The scissor capture registers and the counter snapshot gate stand on roots of their own, each
+# matched to the axi_clk registers by trunk stages.
+export SCISSOR_MATCHED_REGISTERS = scissor_core*
+export SNAPSHOT_MATCHED_REGISTERS = u_counters/snapshot* u_counters/u_snapshot_gate/*
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS    = 1
 export POST_CTS_TCL     = $(TILER_ROOT)/flow/tiler/post_cts.tcl

@@ -55,28 +55,14 @@ delay_to clock_axi_root $clk_mean [list clock_register_latency axi_clk {.}]
 
 # The scissor capture and counter snapshot registers, to the axi_clk registers
 # Both sets trade data with the axi_clk registers every AXI cycle and with the core's
-# registers, and the plan puts them on a branch matched to axi_clk within 30 ps. On the AXI
-# tree they stood 159.5 and 77.7 ps ahead of it (top-d03), and the scan hop and the paths from
-# the scissor registers into the dispatcher then took hold buffers that put the scissor paths
-# into the counters 757 ps over the period at SS. The snapshot registers stand behind their
-# own clock gate, which is delayed as a whole; the scissor registers are delayed at their
-# clock pins.
+# registers, and the plan puts them on a branch matched to axi_clk within 30 ps. Their root is
+# delayed by trunk stages, as the AXI root is, so that the match holds at FF too: delay buffers
+# at their clock pins left them 135 ps early at FF (top-d06).
 set axi_target [clock_register_latency axi_clk {.}]
 set scissor_pattern {^scissor_core(\\?\[|\$|$)}
 set snapshot_pattern {^u_counters[/.]snapshot_value(\\?\[|\$|$)}
-set scissor_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  if { [regexp $scissor_pattern [get_full_name [$pin instance]]] } {
-    lappend scissor_pins $pin
-  }
-}
-if { [llength $scissor_pins] == 0 } {
-  error "no scissor capture register found"
-}
-delay_pins_to scissor_match $scissor_pins $axi_target \
-  [list clock_register_latency clk $scissor_pattern]
-delay_pins_to snapshot_match [get_pins u_counters/u_snapshot_gate/u_icg/CLK] $axi_target \
-  [list clock_register_latency clk $snapshot_pattern]
+delay_to clock_scissor_root $axi_target [list clock_register_latency clk $scissor_pattern]
+delay_to clock_snapshot_root $axi_target [list clock_register_latency clk $snapshot_pattern]
 detailed_placement
 estimate_parasitics -placement
 

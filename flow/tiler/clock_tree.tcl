@@ -149,17 +149,25 @@ set split_x [expr { ([tcl::mathfunc::min {*}$tile_xs] + [tcl::mathfunc::max {*}$
 set east_sinks {}
 set west_sinks {}
 set axi_sinks {}
+set scissor_sinks {}
+set snapshot_sinks {}
+proc matches_any { name patterns } {
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set name [$inst getName]
-  set axi_matched 0
-  foreach pattern $::env(AXI_MATCHED_REGISTERS) {
-    if { [string match $pattern $name] } {
-      set axi_matched 1
-    }
-  }
-  if { $axi_matched } {
+  if { [matches_any $name $::env(AXI_MATCHED_REGISTERS)] } {
     lappend axi_sinks $iterm
+  } elseif { [matches_any $name $::env(SCISSOR_MATCHED_REGISTERS)] } {
+    lappend scissor_sinks $iterm
+  } elseif { [matches_any $name $::env(SNAPSHOT_MATCHED_REGISTERS)] } {
+    lappend snapshot_sinks $iterm
   } elseif { [lindex [pin_center $iterm] 0] >= $split_x } {
     lappend east_sinks $iterm
   } else {
@@ -300,10 +308,31 @@ set east_port_root [tree_buffer clock_east_port_root [expr { $east_x + 2 }] $eas
 puts [format "Clock tree: %d port registers, %d port sinks on the west port root and %d on the east one" \
   [dict size $port_names] [llength $west_port_sinks] [llength $east_port_sinks]]
 
+# The scissor capture and counter snapshot registers on roots of their own beside the port
+# They trade data with the axi_clk registers every AXI cycle, and the plan matches them to
+# axi_clk. On the AXI root, behind delay buffers at their clock pins, they stood 135 ps before
+# the dispatcher's registers at FF where they stood 22 ps after them at SS (top-d06, tree step),
+# since the buffers' delay shrinks at FF and the trunk's wire does not; the hold buffers that
+# this took put the paths from them into the counters 252 ps over the period at SS. On a root
+# of their own they are delayed by trunk stages like the other trees (balance.tcl). The
+# snapshot registers stand behind their clock gate, so they get a root apart from the scissor
+# registers.
+set scissor_root [tree_buffer clock_scissor_root [expr { $port_x + 6 }] [expr { $core_bottom + 1 }] $port_net]
+set snapshot_root [tree_buffer clock_snapshot_root [expr { $port_x + 8 }] [expr { $core_bottom + 1 }] $port_net]
+$scissor_root setPlacementStatus FIRM
+$snapshot_root setPlacementStatus FIRM
+
 set ::register_root_nets [list [[output_net $axi_root] getName] [[output_net $core_root] getName] \
-  [[output_net $east_root] getName] [[output_net $west_port_root] getName] [[output_net $east_port_root] getName]]
+  [[output_net $east_root] getName] [[output_net $west_port_root] getName] [[output_net $east_port_root] getName] \
+  [[output_net $scissor_root] getName] [[output_net $snapshot_root] getName]]
 foreach iterm $axi_sinks {
   move_load $iterm [output_net $axi_root]
+}
+foreach iterm $scissor_sinks {
+  move_load $iterm [output_net $scissor_root]
+}
+foreach iterm $snapshot_sinks {
+  move_load $iterm [output_net $snapshot_root]
 }
 foreach iterm $west_sinks {
   move_load $iterm [output_net $core_root]
@@ -317,8 +346,8 @@ foreach iterm $west_port_sinks {
 foreach iterm $east_port_sinks {
   move_load $iterm [output_net $east_port_root]
 }
-puts [format "Clock tree: %d AXI-matched, %d west and %d east sinks, east root at %.1f %.1f um after %d trunk buffers" \
-  [llength $axi_sinks] [llength $west_sinks] [llength $east_sinks] $east_x $east_y $east_stages]
+puts [format "Clock tree: %d AXI-matched, %d scissor and %d snapshot sinks, %d west and %d east sinks, east root at %.1f %.1f um after %d trunk buffers" \
+  [llength $axi_sinks] [llength $scissor_sinks] [llength $snapshot_sinks] [llength $west_sinks] [llength $east_sinks] $east_x $east_y $east_stages]
 
 # Build the tile tree from the leaves up
 # Each level joins two neighbours at their midpoint, in the channel below the row, so
