@@ -213,40 +213,51 @@ number of buffers and the same length of wire. The upper row's branch leaves
 the tile root through as many buffers as the lower row's path has, rising in
 the west end beside the first tile column and running east along the middle
 channel, since the global router found no capacity for a rise over the lower
-row's tiles. The other three roots drive the register
-trees, which the tree builder makes: the AXI tree, with the clock divider's
-gate and the core-side scissor capture and counter snapshot registers; the
-west tree, with the registers west of the middle of the rows and the setup
-store; and the east tree, with the registers east of it and the reorder
-banks, whose root stands in the east strip at the height of its sinks' centre
-and is fed by a trunk of its own along the south channel. One tree over both
-ends gave its east leaves 600 ps more latency than its west ones. Stages of
-the east trunk's kind (its buffer, placed alternately at the root and 100 um
-east of it, so that each drives the trunk's length of wire), and single delay
-buffers for the rest, then bring the AXI tree, the west tree, the east
-tree and the tile flops (tile pin latency plus the tile's own mean insertion,
-which the tile's views carry) to one latency, that of the latest of them.
-Stages of that kind slow from FF to SS as the trunk does; chains of small
-delay buffers slowed twice as much and left the west tree 200 ps ahead of the
-east one at FF (top-d01). The east tree is the latest:
-its trunk is 800 um long, and it arrives about 190 ps after the tile flops
-without any delay buffer (top-c08). One latency for all three lets the chain
-paths into the first tiles and out of the last ones, and the pipes' hops
-across the middle of the rows, go without hold buffers, and keeps the port
-registers at both ends within sign-off's port skew (5% of the period from
-their mean). It costs the clock targets: the tile pins, every flop and the
-``axi_clk`` flops arrive later than their budgets. Held at 400 ps under the
-divided clock's cap (top-d01, first tree), the AXI tree's scissor capture
-registers launched 430 ps before the dispatcher's registers, and the hold
-buffers that this took broke setup on the scissor paths. The AXI root is
-therefore delayed on its ``axi_clk`` registers alone, and the scissor capture
-registers (branch buffers at their clock pins) and the snapshot registers
-(stages ahead of their clock gate) are then delayed to the ``axi_clk`` mean
-(top-d04: within 18.5 and 27.0 ps at the tree step; 89.8 and 81.4 ps after
-routing, where the subtree below the divider's gate came 152 ps later than
-its estimate). The clock divider's phase register, which drives the
-``clk_phase`` port as well as the gate's enable, is on the west tree with the
-other port registers.
+row's tiles. The other roots drive the register trees, which the tree builder
+makes: the AXI tree, with the clock divider's gate; the west tree, with the
+registers west of the middle of the rows and the setup store; the east tree,
+with the registers east of it and the reorder banks, whose root stands in the
+east strip at the height of its sinks' centre and is fed by a trunk of its own
+along the south channel; a west and an east port tree, with every register on
+a port path (or its clock gate) at each end; and two small trees beside the
+port, one for the scissor capture registers and one for the counter snapshot
+gate. One tree over both ends gave its east leaves 600 ps more latency than its
+west ones. Stages of the east trunk's kind (its buffer, placed alternately at
+the root and 100 um east of it, so that each drives the trunk's length of
+wire), and single delay buffers for the rest, then bring every register tree
+and the tile flops (tile pin latency plus the tile's own mean insertion, which
+the tile's views carry) to one latency, that of the latest of them. Stages of
+that kind slow from FF to SS as the trunk does; chains of small delay buffers
+slowed twice as much and left the west tree 200 ps ahead of the east one at FF
+(top-d01), and the scissor registers, delayed by such chains at their clock
+pins, 135 ps before the dispatcher's registers at FF where they stood 22 ps
+after them at SS (top-d06, tree step). The east tree is the latest: its trunk
+is 800 um long, and it arrives about 190 ps after the tile flops without any
+delay buffer (top-c08). One latency for all lets the chain paths into the first
+tiles and out of the last ones, and the pipes' hops across the middle of the
+rows, go without hold buffers. It costs the clock targets: the tile pins, every
+flop and the ``axi_clk`` flops arrive later than their budgets.
+
+The port registers get trees of their own because sign-off holds them within
+5% of the period (47 ps) of the clock's mean arrival, and on the west and east
+trees they spread with those trees' leaves: on top-d04 the intake's port
+registers stood 58 ps after the mean, 33 counter registers 111 ps after it and
+the drain's input registers 98 ps before it, and the late ones drew hold
+buffers onto ``in_valid``. On the port trees the estimate at the tree step puts
+every port register within -26 and +37 ps of the mean at both SS and FF
+(top-d06).
+
+The AXI root, the scissor root and the snapshot root are delayed in a session
+of their own with the slow corner alone. With both corners loaded, OpenSTA
+gives ``axi_clk`` the fast corner's latency up to the divider's gate at the
+slow corner too: the tree step read the ``axi_clk`` registers at 842.3 ps on
+top-d04, a session with the slow corner alone 959.5 ps on the same database,
+and sign-off 994.3 ps after routing. The AXI root is delayed to the mean of the
+``clk`` registers, and the scissor and snapshot roots to the mean of the
+``axi_clk`` registers, which the plan asks of them. Port registers that still
+stand more than 30 ps before the mean then get a branch buffer and delay
+buffers at their clock pins. The clock divider's phase register, which drives
+the ``clk_phase`` port as well as the gate's enable, is a port register.
 
 Port budgets count from the mean clock arrival at each interface's port
 registers. At SS with 28 ps of setup uncertainty, an intake input with 380 ps
