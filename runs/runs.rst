@@ -439,3 +439,53 @@ tree and routing.
      - 0
      - IR passes (VDD and VSS)
      - top_d04
+   * - top-d05
+     - tiler
+     - from top-d04's placement, slow-corner balancing session; stopped in detailed routing
+     - -188.0 (second slow pass)
+     - -150,507
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 162 of 675 port registers over 30 ps (estimate)
+     - top_d07
+   * - top-d06
+     - tiler
+     - as top-d05, with port-register trees
+     - -177.5 (second slow pass)
+     - -104,734
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 1 of 675 port registers over 30 ps (estimate)
+     - top_d07
+   * - top-d06 sign-off
+     - tiler
+     - routed, streamed, slack, clocks and electrical only
+     - -351
+     - -51,000
+     - -70 (FF)
+     - 0
+     - 0
+     - port skew 65 ps at SS
+     - top_d07
+   * - top-d07
+     - tiler
+     - as top-d06, with scissor and snapshot roots
+     - -177.8 (second slow pass)
+     - -103,425
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 13,847 hold buffers, 1,010 scan-input buffers
+     - top_d07
+   * - top-d07 sign-off
+     - tiler
+     - routed, streamed, every sign-off check with --record
+     - -186
+     - -25,060
+     - -100 (FF)
+     - 0
+     - 0
+     - IR passes; port skew 151 ps at SS
+     - top_d07

@@ -4,15 +4,15 @@ Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record
 
 ![Routed lane tile, run tile-r04: 79.056 x 102.6 um, M1 to M6](runs/tile_route_04.png)
 
-The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04, and again on the tile rebuilt from a clean clone. The latest top level, top-d04 (commit `75705d9`), is routed to GDS and `signoff run` ran every check on it in one run: 24 checks pass, drc, routing, IR drop (VDD 1.13%, VSS 1.12%) and the function checks among them, LVS and parasitics fail only their 'tool:' rows, and slack (setup -270 ps at SS, hold -31 ps at FF, shift-mode hold -254 ps), clocks (port skew 134 ps) and electrical (slew) fail. The top's clock targets are missed. Status lists every miss.
+The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04, and again on the tile rebuilt from a clean clone. The latest top level, top-d07 (commit `9c9c6ee`), is routed to GDS and `signoff run` ran every check on it in one run: 23 checks pass, drc, routing, IR drop (VDD 1.13%, VSS 1.12%) and the function checks among them, levels and power pass when run again with the tile's sign-off folder in place, LVS and parasitics fail only their 'tool:' rows, and slack (setup -186 ps at SS with TT and FF met, hold -100 ps at FF, shift-mode hold -120 ps), clocks (port skew 151 ps) and electrical (slew) fail. The top's clock targets are missed. Status lists every miss.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `bench-03` ran on commit `6ed7bff`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
+Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `bench-03` ran on commit `6ed7bff`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-d04 |
+| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-d07 |
 | Lane tile setup slack, SS / TT / FF | at least 0 | +41.6 / +204.3 / +227.4 ps, both modes | tile-r04 |
 | Lane tile hold slack, SS / TT / FF | at least 0 | +23.9 / +14.7 / +4.5 ps, both modes | tile-r04 |
 | Tile insertion delay | at most 200 ps | 197.1 ps at the latest register, 170.1 ps mean (SS) | tile-r04, `make tile-clock-report` |
@@ -20,16 +20,16 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Tile edge registers | west early, east late, within 30 ps of the mean | west -3.4 ps, east +22.2 ps | tile-r04, `make tile-clock-report` |
 | Tile static IR drop | the tile's 0.5% share of 2% | 0.26% VDD, 0.25% VSS | tile-r04 |
 | Tile DRC, LVS, router violations | none | 0, clean, 0 | tile-r04 |
-| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-d04 |
-| Top setup slack, SS / TT / FF | at least 0 | -270 / -19 ps / met (850 endpoints at SS); top-d03: -757 / -182 ps / met | top-d04, top-d03 |
-| Top hold slack, SS / TT / FF | at least 0 | -43 / -38 / -31 ps (286 endpoints at FF); shift mode -254 / -205 / -171 ps at the AXI inputs; top-d03: -47 / -72 / -93 ps | top-d04, top-d03 |
-| Top port skew at `clk` | 5% of the period, 47 ps | 134 / 126 / 130 ps at SS / TT / FF, 383 of 675 registers over at SS; `axi_clk` 8 ps | top-d04 |
-| Top static IR drop | the top's 1.5% share of 2% | VDD 1.13%, VSS 1.12% (top-d03: VSS 3.79% on one row under a mask bank) | top-d04 |
-| Top insertion to tile pins, spread | 395 ps, 15 ps | 715.1 ps, 38.3 ps | top-d04, `make tiler-clock-report` |
-| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 999.0 ps, 310.0 ps, 999.0 ps | top-d04, `make tiler-clock-report` |
-| Top routing | no violations | 0 router violations, routing and drc pass, 0 global-route overflow | top-d04 |
-| Top utilization | | 77.1% of the core, macros included | top-d04 |
-| Tile models against flat timing | within 10 ps on every tile-boundary path | up to +62.9 ps setup and +41.5 ps hold at SS, +31.3 and +24.5 ps at FF (models optimistic; cause in the run record "Top level: repair one corner a session, trunk-like root delays, denser grid") | top-d04, `make flat-timing` |
+| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-d07 |
+| Top setup slack, SS / TT / FF | at least 0 | -186 ps / met / met (616 endpoints at SS); top-d04: -270 / -19 ps / met | top-d07, top-d04 |
+| Top hold slack, SS / TT / FF | at least 0 | -82 / -83 / -100 ps (813 endpoints at FF); shift mode -120 / -96 / -99 ps; top-d04: -43 / -38 / -31 ps, shift mode -254 ps at SS | top-d07, top-d04 |
+| Top port skew at `clk` | 5% of the period, 47 ps | 151 / 141 / 131 ps at SS / TT / FF, 392 of 675 registers over at SS; top-d06: 65 / 63 / 58 ps, 47 over at SS and 1 at TT and FF; top-d04: 134 ps | top-d07, top-d06, top-d04 |
+| Top static IR drop | the top's 1.5% share of 2% | VDD 1.13%, VSS 1.12% (top-d03: VSS 3.79% on one row under a mask bank) | top-d07 |
+| Top insertion to tile pins, spread | 395 ps, 15 ps | 681.9 ps, 39.3 ps | top-d07, `make tiler-clock-report` |
+| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 991.5 ps, 282.1 ps, 870.4 ps | top-d07, `make tiler-clock-report` |
+| Top routing | no violations | 0 router violations, routing and drc pass, 0 global-route overflow | top-d07 |
+| Top utilization | | 77.2% of the core, macros included | top-d07 |
+| Tile models against flat timing | within 10 ps on every tile-boundary path | up to +61.4 ps setup and +41.7 ps hold at SS, +31.2 and +24.5 ps at FF (models optimistic; cause in the run record "Top level: repair one corner a session, trunk-like root delays, denser grid") | top-d07, `make flat-timing` |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-03, tile-r04 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | bench-03, tile-r04 |
@@ -50,21 +50,23 @@ Closed:
 - The tile's views: LEF, GDS, Liberty at SS, TT and FF written one corner a session from the SDC without set_driving_cell, the mean clock latency, and the pin-order file (`lane_tile.pins`, written with the views).
 - `make tile-clock-report` meets all five tile clock targets on tile-r04 and fails on a tile without its tree.
 - Scan: eight location-ordered chains in each tile with a lockup latch at each scan output, four chains of the top's own flops, and `scan_en` passed through each tile. `scripts/scan_shift_sim.sh` shifted a pattern through all 20 chains of the routed top (top-c08) with the routed tile's netlist (tile-r04) in all 16 places, in 364 s; it fails on a tile with one chain broken (in CI) and on a top with chain 17 broken (previous run).
-- The top level is routed, filled and streamed without a router violation (top-d02, top-d03, top-d04). On top-d04 `signoff run` ran every check in one run, both modes, with `--record` (figures in `runs/signoff.csv`): lock, size, design, placement, structure, grid, equivalence, crossings, corners, bench, coverage, power, IR drop, exceptions, constraints, SDC, macros, gate-level simulation, routing, RTL, mutants, levels, goals and drc pass, and LVS and parasitics fail only their 'tool:' rows (run record "Top level: matched AXI branch, scan-input buffers, setup one corner a session").
-- Both rails meet the static drop limit on top-d04 (VDD 1.13%, VSS 1.12%): the rows that ran just outside an SRAM grid's halo without a via to M5 are cut.
+- The top level is routed, filled and streamed without a router violation (top-d02, top-d03, top-d04, top-d06, top-d07). On top-d07 `signoff run` ran every check in one run, both modes, with `--record` (figures in `runs/signoff.csv`): lock, size, design, placement, structure, grid, equivalence, crossings, corners, bench, coverage, power, IR drop, exceptions, constraints, SDC, macros, gate-level simulation, routing, RTL, mutants, goals and drc pass, and LVS and parasitics fail only their 'tool:' rows. Levels failed in that run and power counted the tiles at nothing, because the tile's own sign-off folder was missing from that build folder; run again with it in place, both pass and power reads 262.68 mW (run record "Top level: slow-corner balancing, port and scissor roots").
+- Both rails meet the static drop limit on top-d04 and top-d07 (VDD 1.13%, VSS 1.12%): the rows that ran just outside an SRAM grid's halo without a via to M5 are cut.
 - Setup is repaired with one corner loaded a session, in four passes, and a scan input that misses hold on a shared net gets a buffer of its own first; the repair sessions estimate the clock wires before reading the SDC, so that the port budgets reference the register that sign-off picks. Against top-d03, setup at SS went from -757 to -270 ps and hold at FF from -93 to -31 ps. Hold is repaired with one corner loaded a session (the tree step's two-corner session had chased a 514 ps hold miss that is 46 ps alone), and the register trees are delayed by stages of the east trunk's kind, so that they stand within 37 ps of each other at FF as well as at SS (run record "Top level: repair one corner a session, trunk-like root delays, denser grid").
-- The scan shift passes on all 20 chains of the routed top-d02 (412 s), top-d03 (372 s) and top-d04 (446 s, `make tiler-scan`).
+- The scan shift passes on all 20 chains of the routed top-d02 (412 s), top-d03 (372 s), top-d04 (446 s) and top-d07 (380 s, `make tiler-scan`).
+- The AXI root, the scissor capture root and the counter snapshot root are delayed in a session of their own with the slow corner alone (the tree step's two-corner session had read the `axi_clk` registers 117 ps early), and every register on a port path hangs on a west or east port tree of its own; at the slow-corner session the port registers stand within 30 ps of the mean (top-d06, top-d07), and top-d06's sign-off read 65 ps of port skew at SS against top-d04's 134 ps.
+- Every step that shows a project check rejecting a bad input, in CI and in `make signoff`, passes only when the check prints its own failure verdict for that fault (`scripts/expect_reject.sh`); `make flat-timing` times both corners whatever the first gives, and its bad input (the slow model at FF) is rejected on 122 of 122 pin groups (top-d07).
 - `make four-state` runs the top RTL in Icarus with all registers unknown at start and finds no control output unknown after reset; it fails when one register's reset is removed.
-- `make tiler-well-taps` and `make tiler-abutting-nets` stand in for two sign-off items that the command can't judge on this design (below); both pass on top-d02, top-d03 and top-d04 and fail on their bad inputs.
+- `make tiler-well-taps` and `make tiler-abutting-nets` stand in for two sign-off items that the command can't judge on this design (below); both pass on top-d02, top-d03, top-d04 and top-d07 and fail on their bad inputs.
 - The top's hand-off views (LEF, Liberty at SS, TT and FF written one session a corner, netlist, SPEF, SDC, GDS, pin order) are written by `make tiler-views`, last for top-d04 in `build/views_top`.
 
 Open:
 
-- Top sign-off (top-d04, in `signoff/pending`): setup at SS -270 ps (850 endpoints: `in_valid` into the counters and the intake's record gate, behind hold buffers on the input itself; the reorder's entry valid bits, which top-d03 read from the core reset synchronizer across the die; the edge functions; `out_ready` into the drain's clock gates, which stand about 230 ps before the reference register); output setup at the 16 tile scan outputs (-100 ps); hold -43 / -38 / -31 ps at SS / TT / FF; shift-mode hold -254 ps at the AXI inputs, since after routing the `axi_clk` registers stand 154 ps after the `clk` mean where the tree step had estimated 842 ps against 832 ps; port skew 134 ps (383 of 675 registers); slew on 26 intake data pins at SS (the second slow repair pass repairs setup and not slew) and on 2 clock pins at TT. The fast pass's hold buffers cost the slow corner 227 ps of setup before the second slow pass. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires.
-- Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01, and both items still fail there and on top-d02 and top-d03.
-- Top clock targets: 7 of 9 missed (table above). The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
-- Flat timing (`make flat-timing` on top-d04's sign-off netlist and parasitics, FF run by hand with the target's commands, since the target stops at the first failing corner): the tile models are optimistic against flat timing by up to 41.5 ps on hold and 62.9 ps on setup at SS and 24.5 and 31.3 ps at FF, against the 10 ps limit (top-d02: 41.5 and 65.1 ps at SS). `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`); an early view or a derate on the model arcs sized from that spread is not done.
-- `make signoff` from a clean clone of `cc7c784` at 8 threads ran in 312 minutes, but not as one clean pass: 17 steps passed and 5 failed. The tile to GDS took 2,848 s, its views 91 s and its sign-off 1,378 s (SIGNOFF PASS with tile-r04's figures, which the script then counted as a failure; fixed in `1eed79f`). The top's flow was ended after 5,280 s, in its detailed route, by the kernel for memory (19 GB) while top-d04's sign-off ran beside it, and the next step (`tiler-views`, 4,144 s) built the top again to GDS. The top's sign-off took 3,222 s and reproduced top-d03's figures to the picosecond (setup -757 ps); it failed as top-d03 did, and its record check failed against top-d04's figures. The top's scan steps took 828 s, the clock report failed its targets, the well-tap and abutting-net steps passed, flat timing failed at SS (633 s), and the four-state steps passed. Two weaknesses were found: `make flat-timing` stops at the first corner that fails, so FF is never timed, and its bad-input step then passed only because the FF figures it copies were missing.
+- Top sign-off (top-d07, in `signoff/pending`): setup at SS -186 ps (616 endpoints: `in_data` into the intake and `out_ready` into the drain's output gate, the scissor registers into the dispatcher and the counters, the edge functions, the reorder's buffers; TT and FF meet setup); output setup at the tile scan outputs (-61 ps); hold -82 / -83 / -100 ps at SS / TT / FF (813 endpoints at FF, most of them `in_data` and `in_valid` into the intake and the counters, and the counters into their snapshot registers); shift-mode hold -120 ps at the AXI inputs; port skew 151 ps at SS (392 of 675 registers); clock slew 86.4 ps at 4 pins at TT; slew on 24 intake data pins at SS. After routing, the west port tree stood 122 to 151 ps after the `clk` mean, where the slow-corner session had it within 41 ps and top-d06's sign-off, with the same port tree, at 41 to 65 ps: the root delay stages came out slower, and top-d07 had put 22 more of them (the scissor and snapshot roots') on the same rows. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires.
+- Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01 and on top-d04 (`--only lvs,parasitics`), and both items still fail there and on top-d02, top-d03 and top-d07.
+- Top clock targets: 7 of 9 missed (table above); the scissor and snapshot registers stand 50.9 and 73.8 ps after the `axi_clk` mean on top-d07 against 30. The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
+- Flat timing (`make flat-timing` on top-d07's sign-off netlist and parasitics, both corners): the tile models are optimistic against flat timing by up to 41.7 ps on hold and 61.4 ps on setup at SS and 24.5 and 31.2 ps at FF, against the 10 ps limit. `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`, top-d02); an early view or a derate on the model arcs sized from that spread is not done.
+- `make signoff` from a clean clone of `cc7c784` at 8 threads ran in 312 minutes, but not as one clean pass: 17 steps passed and 5 failed. The tile to GDS took 2,848 s, its views 91 s and its sign-off 1,378 s (SIGNOFF PASS with tile-r04's figures, which the script then counted as a failure; fixed in `1eed79f`). The top's flow was ended after 5,280 s, in its detailed route, by the kernel for memory (19 GB) while top-d04's sign-off ran beside it, and the next step (`tiler-views`, 4,144 s) built the top again to GDS. The top's sign-off took 3,222 s and reproduced top-d03's figures to the picosecond (setup -757 ps); it failed as top-d03 did, and its record check failed against top-d04's figures. The top's scan steps took 828 s, the clock report failed its targets, the well-tap and abutting-net steps passed, flat timing failed at SS (633 s), and the four-state steps passed. Two weaknesses were found and are fixed: `make flat-timing` stopped at the first corner that failed, so FF was never timed, and its bad-input step then passed only because the FF figures it copied were missing. `make signoff` has not run again since, so its one-pass time is still not known.
 - The top's hand-off Liberty is written from a top that misses timing, and no check reads it yet.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (total about 526,000 cells against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
 - Seven top mutants survive, each with its reason in the run record "Bench and mutants".
