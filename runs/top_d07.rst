@@ -240,9 +240,15 @@ on top-d04 (``--only lvs,parasitics``, 7 minutes): both fail as before.
 What is left
 ------------
 
-- Stage chains that do not disturb each other: a row of its own for each
-  stage, or wires kept apart by the root's non-default rule, so that the
-  routed chains keep their estimate.
+- Stage chains that do not disturb each other, so that the routed chains
+  keep their estimate. A trial on top-d07's placement that gave each stage a
+  row of its own and each stage wire the root's double-spacing rule reached
+  the slow-corner session with 0 of 675 port registers more than 30 ps from
+  the mean (798.6 to 846.3 ps), but its detailed route still had 476
+  violations (shorts and end-of-line keep-outs on M2 to M5) at the ninth of
+  its ten iterations, where top-d07's ended with none. It was stopped there,
+  without a sign-off, and its change is not in this commit; which of the two
+  parts crowds the router is not known.
 - The input paths into the intake and the drain's output gate
   (``in_data``, ``in_valid``, ``out_ready``, -186 to -148 ps at SS) and the
   scissor paths into the dispatcher and the counters (-185 and -131 ps):

@@ -62,7 +62,7 @@ Closed:
 
 Open:
 
-- Top sign-off (top-d07, in `signoff/pending`): setup at SS -186 ps (616 endpoints: `in_data` into the intake and `out_ready` into the drain's output gate, the scissor registers into the dispatcher and the counters, the edge functions, the reorder's buffers; TT and FF meet setup); output setup at the tile scan outputs (-61 ps); hold -82 / -83 / -100 ps at SS / TT / FF (813 endpoints at FF, most of them `in_data` and `in_valid` into the intake and the counters, and the counters into their snapshot registers); shift-mode hold -120 ps at the AXI inputs; port skew 151 ps at SS (392 of 675 registers); clock slew 86.4 ps at 4 pins at TT; slew on 24 intake data pins at SS. After routing, the west port tree stood 122 to 151 ps after the `clk` mean, where the slow-corner session had it within 41 ps and top-d06's sign-off, with the same port tree, at 41 to 65 ps: the root delay stages came out slower, and top-d07 had put 22 more of them (the scissor and snapshot roots') on the same rows. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires.
+- Top sign-off (top-d07, in `signoff/pending`): setup at SS -186 ps (616 endpoints: `in_data` into the intake and `out_ready` into the drain's output gate, the scissor registers into the dispatcher and the counters, the edge functions, the reorder's buffers; TT and FF meet setup); output setup at the tile scan outputs (-61 ps); hold -82 / -83 / -100 ps at SS / TT / FF (813 endpoints at FF, most of them `in_data` and `in_valid` into the intake and the counters, and the counters into their snapshot registers); shift-mode hold -120 ps at the AXI inputs; port skew 151 ps at SS (392 of 675 registers); clock slew 86.4 ps at 4 pins at TT; slew on 24 intake data pins at SS. After routing, the west port tree stood 122 to 151 ps after the `clk` mean, where the slow-corner session had it within 41 ps and top-d06's sign-off, with the same port tree, at 41 to 65 ps: the root delay stages came out slower, and top-d07 had put 22 more of them (the scissor and snapshot roots') on the same rows. A trial that gave each stage a row of its own and its wire the root's double-spacing rule was stopped in detailed routing with 476 violations at the ninth of ten iterations; its change is not in this commit. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires.
 - Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01 and on top-d04 (`--only lvs,parasitics`), and both items still fail there and on top-d02, top-d03 and top-d07.
 - Top clock targets: 7 of 9 missed (table above); the scissor and snapshot registers stand 50.9 and 73.8 ps after the `axi_clk` mean on top-d07 against 30. The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
 - Flat timing (`make flat-timing` on top-d07's sign-off netlist and parasitics, both corners): the tile models are optimistic against flat timing by up to 41.7 ps on hold and 61.4 ps on setup at SS and 24.5 and 31.2 ps at FF, against the 10 ps limit. `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`, top-d02); an early view or a derate on the model arcs sized from that spread is not done.
