@@ -83,9 +83,12 @@ proc repair_setup { pass } {
 # scissor register's output, which the paths into the counters shared, and those paths missed
 # setup at SS by 757 ps. A buffer right at such a scan input takes it off the shared net, so
 # that the hold buffers go on its own branch.
+# find_timing_paths reads its slack bound in the SDC's unit, ps. Given in seconds up to top-d09,
+# the bound was 1e-11 ps, so that only scan inputs already missing hold were isolated, and those
+# within the margin were left to the hold repair on their shared nets.
 proc isolate_scan_inputs { margin } {
   set count 0
-  set ends [sta::find_timing_paths -path_delay min -slack_max [expr { $margin * 1e-12 }] \
+  set ends [sta::find_timing_paths -path_delay min -slack_max $margin \
     -group_path_count 1000000 -endpoint_path_count 1]
   foreach end $ends {
     set pin [$end pin]
