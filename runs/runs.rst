@@ -489,3 +489,23 @@ tree and routing.
      - 0
      - IR passes; port skew 151 ps at SS
      - top_d07
+   * - top-d09
+     - tiler
+     - as top-d07, roots at the port on one shared spine (branch top-d09)
+     - -169.7 (second slow pass)
+     - -67,200
+     - +9.8 (FF)
+     - 0
+     - 41
+     - 0 of 675 port registers over 30 ps (estimate); 12 spine stages for 54
+     - top_d09
+   * - top-d09 sign-off
+     - tiler
+     - routed, streamed, every sign-off check with --record
+     - -401
+     - -34,630
+     - -34 (FF)
+     - 0
+     - 41 (router); drc 5
+     - port skew 107 ps at SS; 3 LVS shorts
+     - top_d09
