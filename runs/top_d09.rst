@@ -153,7 +153,7 @@ database those parasitics gave sign-off's worst setup and hold at SS to
   the east trunk's 15 to 22 fF (coupling 10 to 19 fF). The double spacing
   took the coupling away from the spine but not from the trunk, and the
   estimate, which sees no coupling, sits between the two.
-- So the error is no longer common to every tree: the spine's trees stood 70
+- So the error is no longer common to every tree: the spine's trees stood 100
   to 190 ps before the east trunk's after routing, the reverse of top-d07.
 
 Sign-off
@@ -267,5 +267,16 @@ Left open and next
 - The input budgets count from the register that sign-off picks at the mean
   arrival of every corner; with the port registers at the mean, the intake's
   hold buffers come down and the west edge with them.
+- A hold repair on the routed database (exploratory, not committed): on
+  top-d07's routed database, 3,173 delay buffers went ahead of 1,169
+  register pins, as far as each pin's setup slack at SS allowed; the detailed
+  route after an incremental global route in the same session counted 249,259
+  violations at 10% of its first iteration, as many as a route from scratch,
+  and was stopped; the cause is not found. A detailed route resumed on
+  top-d09's routed database with no global route kept the wires, but began
+  its first iteration over the whole die with 92 violations and had 185 at
+  40% of it, 12 minutes in, and was stopped too. The flow's OpenRCX
+  parasitics gave sign-off's worst setup and hold at SS on top-d07 to 0.1 ps,
+  so such a stage can judge itself without a sign-off run.
 - The change stays on the branch ``top-d09`` until a run with it beats
   top-d07's sign-off.
