@@ -497,7 +497,7 @@ tree and routing.
      - +9.8 (FF)
      - 0
      - 41
-     - 0 of 675 port registers over 30 ps (estimate); 12 spine stages for 54
+     - 0 of 675 port registers over 30 ps (estimate); 12 spine stages for 50
      - top_d09
    * - top-d09 sign-off
      - tiler

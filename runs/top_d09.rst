@@ -22,8 +22,9 @@ What top-d07 showed
   of M4, took 38 to 69 ps.
 - **The difference is coupling.** Sign-off's parasitics give a west port
   stage wire 1,925 ohm and 23 fF, of which 20 fF is coupling to neighbouring
-  wires; 54 stages of six chains ran back and forth over the same twelve rows
-  of the south channel. The flow's estimate knows no neighbours.
+  wires; the six chains' 50 trunk stages and 6 delay buffers ran back and
+  forth over the same twelve rows of the south channel. The flow's estimate
+  knows no neighbours.
 - **The west trees stood late at both corners.** Grouped by hand on sign-off's
   arrivals: at SS the intake's registers stood 127 ps after the ``clk`` mean
   (967.1 against 840.5 ps), the counters 94 ps and the scissor registers 76 ps
@@ -78,7 +79,7 @@ inputs are unchanged) at ``NUM_CORES=6``.
      - 1 of 675
      - 0 of 675 (786.4 to 819.9 ps), after 6 branch buffers
    * - stages at the port
-     - 54
+     - 50 trunk stages, 6 delay buffers
      - 12 on the spine, 4 delay buffers
 
 .. list-table:: Repair passes (estimate)
@@ -105,7 +106,7 @@ inputs are unchanged) at ``NUM_CORES=6``.
 
 Global route without overflow. The detailed route ended its ten iterations
 with 41 violations (95 minutes at 6 threads, peak 18.3 GB), where top-d07's
-reached 0 by its seventh: 182 violations after the fifth iteration, all within
+reached 0 in its last: the report after iteration 5 lists 182, all within
 x 0 to 20 um and y 131 to 143 um, the west edge beside the setup store's SRAM
 where the intake's inputs enter. The tree step's database holds 1,852 hold
 buffers in a 25 x 22 um box there (top-d07: 1,810). 53,109 standard cells,
@@ -150,7 +151,7 @@ database those parasitics gave sign-off's worst setup and hold at SS to
   spine stage took 40.2 ps on average at SS after routing (stages 2 to 12),
   against about 47 ps estimated; an east trunk stage 47.4 ps against about
   49 ps. The spine's stage wires carry 10 to 11 fF (coupling 0.1 to 5.5 fF);
-  the east trunk's 15 to 22 fF (coupling 10 to 19 fF). The double spacing
+  the east trunk's 15 to 22 fF (coupling 10 to 19 fF), on the nets sampled. The double spacing
   took the coupling away from the spine but not from the trunk, and the
   estimate, which sees no coupling, sits between the two.
 - So the error is no longer common to every tree: the spine's trees stood 100
