@@ -279,5 +279,15 @@ Left open and next
   40% of it, 12 minutes in, and was stopped too. The flow's OpenRCX
   parasitics gave sign-off's worst setup and hold at SS on top-d07 to 0.1 ps,
   so such a stage can judge itself without a sign-off run.
+- ``in_valid`` into the counters misses setup on every top so far (top-d07
+  -131 ps at sign-off, top-d09 -167 ps at the tree step's estimate):
+  synthesis folds the event into the 32-bit incrementer's carry chain, four
+  OR levels deep. An exploratory synthesis of the top with ``(* keep *)`` on
+  the counters' sums (``count_plus_one``, ``count_plus_two``,
+  ``count_plus_three``) took the path from +34.2 to +185.1 ps of slack at SS
+  on the synthesized netlist with an ideal clock and no wires (OpenSTA, the
+  flow's SDC), with two OR levels left. The RTL is frozen; this is the report
+  reason for that change, which then needs the bench, mutant, coverage and
+  sign-off runs again.
 - The change stays on the branch ``top-d09`` until a run with it beats
   top-d07's sign-off.
