@@ -63,6 +63,7 @@ Closed:
 Open:
 
 - Top sign-off (top-d07, in `signoff/pending`): setup at SS -186 ps (616 endpoints: `in_data` into the intake and `out_ready` into the drain's output gate, the scissor registers into the dispatcher and the counters, the edge functions, the reorder's buffers; TT and FF meet setup); output setup at the tile scan outputs (-61 ps); hold -82 / -83 / -100 ps at SS / TT / FF (813 endpoints at FF, most of them `in_data` and `in_valid` into the intake and the counters, and the counters into their snapshot registers); shift-mode hold -120 ps at the AXI inputs; port skew 151 ps at SS (392 of 675 registers); clock slew 86.4 ps at 4 pins at TT; slew on 24 intake data pins at SS. After routing, the west port tree stood 122 to 151 ps after the `clk` mean, where the slow-corner session had it within 41 ps and top-d06's sign-off, with the same port tree, at 41 to 65 ps: the root delay stages came out slower, and top-d07 had put 22 more of them (the scissor and snapshot roots') on the same rows. A trial that gave each stage a row of its own and its wire the root's double-spacing rule was stopped in detailed routing with 476 violations at the ninth of ten iterations; its change is not in this commit. Sign-off's parasitics showed why the stages ran slow: each stage wire of top-d07 carried about 20 fF of coupling to its neighbours, which the flow's estimate does not see. Top-d09 (branch `top-d09`, commit `0ef4537`, not on main) hung every root at the port on one shared spine of stages whose wires take the root nets' double spacing (run record "Top level: one shared delay spine at the port"). Sign-off there read hold -30 / -31 / -34 ps (892 endpoints at FF), port skew 107 / 85 / 72 ps, and setup -401 / -122 ps / met: the spine's stages came out 7 ps faster each than estimated (its wires lost their coupling) and the east trunk's did not, so the spine's trees stood 100 to 190 ps before the east trunk's, and the intake's registers 183 ps before the reference register of the input budgets. Its detailed route left 41 violations at the west edge, where 1,852 hold buffers of the intake's inputs crowd a 25 x 22 um box beside the setup store's SRAM, and LVS found 3 shorts there. The next step is the same rule on every trunk-like wire, the east trunk's too, with the estimate's clock wire capacitance taken from these routed wires. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires. Tried again on top-d07's routed database (exploratory, not committed: 3,173 delay buffers ahead of 1,169 register pins, as far as each pin's setup slack at SS allowed), its detailed route, after an incremental global route in the same session, counted 249,259 violations at 10% of its first iteration, as many as a route from scratch, and was stopped; the cause is not found. A detailed route resumed on top-d09's routed database with no global route kept the wires, but began its first iteration over the whole die with 92 violations and had 185 at 40% of it, 12 minutes in, and was stopped too. The flow's OpenRCX parasitics gave sign-off's worst setup and hold at SS on top-d07 to 0.1 ps, so such an ECO can judge itself without a sign-off run.
+- `in_valid` into the counters misses setup on every top (top-d07 -131 ps): synthesis folds the event into the 32-bit incrementer's carry chain. An exploratory synthesis with `(* keep *)` on the counters' sums gained 151 ps on that path (+34.2 to +185.1 ps at SS, ideal clock, no wires; run record "Top level: one shared delay spine at the port"). The RTL is frozen and the change is not made; the reports give its reason, and it then needs the bench, mutant, coverage and sign-off runs again.
 - The flow's scan-input isolation (`hold_repair.tcl`) gave `find_timing_paths` its 10 ps hold margin in seconds where the command reads ps, so through top-d09 only scan inputs already missing hold got a net of their own; fixed after top-d09, and not yet run.
 - Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01 and on top-d04 (`--only lvs,parasitics`), and both items still fail there and on top-d02, top-d03, top-d07 and top-d09 (signoff 1.6d).
 - Top clock targets: 7 of 9 missed (table above; top-d09 misses 6, with 834.8 ps to its latest flop and 606.2 ps to its latest tile pin); the scissor and snapshot registers stand 50.9 and 73.8 ps after the `axi_clk` mean on top-d07 against 30. The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
