@@ -59,3 +59,9 @@ export PORT_REGISTER_TOLERANCE_PS = 30
 # A branch to more registers than this gets the stronger buffer
 export PORT_BRANCH_SMALL_LOADS = 8
 export PORT_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Shared delay spine (clock_procs.tcl)
+# The spine's first stage stands this far east of the port buffer, and the spine holds at most
+# this many stages.
+export SPINE_OFFSET = 12
+export SPINE_MAX_STAGES = 24

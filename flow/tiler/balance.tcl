@@ -51,7 +51,7 @@ proc pin_latency { pin clock_name } {
 set clk_mean [clock_register_latency clk {.}]
 puts [format "Balance: clk registers at %.1f ps, axi_clk registers at %.1f ps" $clk_mean \
   [clock_register_latency axi_clk {.}]]
-delay_to clock_axi_root $clk_mean [list clock_register_latency axi_clk {.}]
+spine_to clock_axi_root $clk_mean [list clock_register_latency axi_clk {.}]
 
 # The scissor capture and counter snapshot registers, to the axi_clk registers
 # Both sets trade data with the axi_clk registers every AXI cycle and with the core's
@@ -61,8 +61,8 @@ delay_to clock_axi_root $clk_mean [list clock_register_latency axi_clk {.}]
 set axi_target [clock_register_latency axi_clk {.}]
 set scissor_pattern {^scissor_core(\\?\[|\$|$)}
 set snapshot_pattern {^u_counters[/.]snapshot_value(\\?\[|\$|$)}
-delay_to clock_scissor_root $axi_target [list clock_register_latency clk $scissor_pattern]
-delay_to clock_snapshot_root $axi_target [list clock_register_latency clk $snapshot_pattern]
+spine_to clock_scissor_root $axi_target [list clock_register_latency clk $scissor_pattern]
+spine_to clock_snapshot_root $axi_target [list clock_register_latency clk $snapshot_pattern]
 detailed_placement
 estimate_parasitics -placement
 

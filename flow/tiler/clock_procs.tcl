@@ -80,6 +80,134 @@ proc delay_to { root_name target measure } {
     $stages $fine $root_name $latency $target]
 }
 
+# A shared delay spine at the port
+# Every root that the port buffer feeds is delayed by tapping a common chain of stages of the
+# east trunk's kind, the spine, instead of a chain of its own. Top-d07 gave each of six roots a
+# chain of its own, 54 stages in all, each driving 100 um of wire back and forth over the same
+# twelve rows of the south channel. After routing each of those wires carried about 20 fF of
+# coupling to its neighbours and took 31 ps at SS against about 20 estimated, so the west port
+# root's ten stages came out 127 ps after the clk mean. On one spine the roots share every stage
+# up to their tap: an error of the estimate is then common to them, and the paths between their
+# registers get the shared stages back as clock reconvergence pessimism. The spine's stages stand
+# alternately near the roots and one trunk spacing east of them, every other row, staggered by a
+# few sites so that their pins do not stack, and each stage wire takes the non-default rule of the
+# tree's root nets (double spacing). Stage k is named clock_spine_k and drives clock_spine_k_net.
+proc spine_port_net {} {
+  set block [ord::get_db_block]
+  set port_buffer [$block findInst clock_port_buffer]
+  if { $port_buffer eq "NULL" } {
+    error "clock_port_buffer not found"
+  }
+  return [[$port_buffer findITerm Y] getNet]
+}
+proc spine_rule {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" } {
+      return [$net getNonDefaultRule]
+    }
+  }
+  set rules [$block getNonDefaultRules]
+  if { [llength $rules] > 0 } {
+    return [lindex $rules 0]
+  }
+  return "NULL"
+}
+proc spine_net { k } {
+  if { $k == 0 } {
+    return [spine_port_net]
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst clock_spine_$k]
+  if { $inst ne "NULL" } {
+    return [[$inst findITerm Y] getNet]
+  }
+  if { $k > $::env(SPINE_MAX_STAGES) } {
+    error "the spine would need more than $::env(SPINE_MAX_STAGES) stages"
+  }
+  set input [spine_net [expr { $k - 1 }]]
+  set master [[ord::get_db] findMaster $::env(TILE_TREE_BUFFER)]
+  set inst [odb::dbInst_create $block $master clock_spine_$k]
+  set net [odb::dbNet_create $block clock_spine_${k}_net]
+  $net setSigType CLOCK
+  set rule [spine_rule]
+  if { $rule ne "NULL" } {
+    $net setNonDefaultRule $rule
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core [$block getCoreArea]
+  lassign [[$block findInst clock_port_buffer] getLocation] port_x port_y
+  set x [expr { $port_x + [ord::microns_to_dbu $::env(SPINE_OFFSET)] \
+    + ($k % 2 == 0 ? [ord::microns_to_dbu $::env(TILE_TREE_SPACING)] : 0) + $k * 10 * $site_width }]
+  set x [expr { [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width }]
+  # Every other row up to the fifteenth stage, then the rows between
+  set row [expr { $k <= 15 ? 1 + 2 * $k : 2 * ($k - 15) }]
+  set y [expr { $port_y + $row * $row_height }]
+  foreach row [$block getRows] {
+    if { [[$row getBBox] yMin] == $y } {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+# The spine stage that a root hangs on: 0 for the port buffer's net, -1 for any other net
+proc spine_tap_of { root_name } {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $root_name] findITerm A] getNet]
+  if { $net eq [spine_port_net] } {
+    return 0
+  }
+  if { [regexp {^clock_spine_([0-9]+)_net$} [$net getName] -> k] } {
+    return $k
+  }
+  return -1
+}
+proc spine_tap { root_name k } {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $root_name] findITerm A]
+  set net [spine_net $k]
+  $pin disconnect
+  $pin connect $net
+  estimate_parasitics -placement
+}
+# Move a root down the spine while it stays within half a step of its target, then add
+# single delay buffers beside it while it is more than half a step short. A root on another
+# net (the east trunk's) is delayed by a chain of its own (delay_to).
+proc spine_to { root_name target measure } {
+  set k [spine_tap_of $root_name]
+  if { $k < 0 } {
+    delay_to $root_name $target $measure
+    return
+  }
+  set step $::env(REGISTER_DELAY_STEP_PS)
+  set latency [eval $measure]
+  while { $latency < $target - $step / 2.0 } {
+    spine_tap $root_name [expr { $k + 1 }]
+    set later [eval $measure]
+    if { $later > $target + $step / 2.0 } {
+      spine_tap $root_name $k
+      break
+    }
+    incr k
+    set latency $later
+  }
+  set latency [eval $measure]
+  set fine 0
+  while { $latency < $target - $step / 2.0 } {
+    delay_root $root_name [incr fine] $::env(REGISTER_DELAY_BUFFER) 0
+    set latency [eval $measure]
+  }
+  puts [format "Clock tree: %s on spine stage %d with %d delay buffers, at %.1f ps against %.1f ps" \
+    $root_name $k $fine $latency $target]
+}
+
 # Mean latency at the slow corner of one clock's registers whose names match a pattern
 # Synthesis names the scissor capture flops scissor_core at the top and the snapshot flops
 # snapshot_value in the counters, with a bit index and a cell suffix.

@@ -120,13 +120,13 @@ proc root_latency { root_net_name } {
   return [dict get [register_latency] $root_net_name]
 }
 
-delay_to clock_tile_root $common tile_flop_latency
+spine_to clock_tile_root $common tile_flop_latency
 lassign [tile_pin_latency] pin_mean pin_min pin_max
 puts [format "Clock tree: tile pins at %.1f ps (%.1f to %.1f), tile flops %.1f ps against %.1f ps" \
   $pin_mean $pin_min $pin_max [expr { $pin_mean + $tile_insertion }] $common]
 foreach root_name {clock_core_root clock_east_root clock_west_port_root clock_east_port_root} {
   set root_net [[[$block findInst $root_name] findITerm Y] getNet]
-  delay_to $root_name [expr { $common - $::env(REGISTER_EARLY_PS) }] [list root_latency [$root_net getName]]
+  spine_to $root_name [expr { $common - $::env(REGISTER_EARLY_PS) }] [list root_latency [$root_net getName]]
 }
 
 # The AXI tree, the scissor and snapshot registers and the port registers are balanced in a
