@@ -9,6 +9,14 @@ export CTS_CLOCK_LAYER  = M5
 export TILE_TREE_BUFFER = BUFx16f_ASAP7_75t_L
 export TILE_TREE_SPACING = 100
 export TILE_TREE_RISE_BUFFERS = 1
+# Clock wire estimate, per um: the resistance of M4, which the routed tree's wires take, and
+# the capacitance of a double-spaced tree wire. Top-d09's spine stage wires (M4, double spaced)
+# carried 10 to 11 fF per 100 um and took 40.2 ps a stage at SS after routing, where M5's
+# figures (19.3 ohm, 0.172 fF) estimated about 50 ps; 0.105 fF matched the registers below the
+# roots within 11 ps and left the spine 3 ps a stage slow, hence 0.100 fF (exploratory, sign-off's
+# SS parasitics of top-d09 against the tree step's database).
+export CLOCK_WIRE_RES = 0.0203
+export CLOCK_WIRE_CAP = 0.100
 export CTS_BUF_LIST     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export REGISTER_DELAY_STEP_PS = 20

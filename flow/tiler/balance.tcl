@@ -15,12 +15,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Estimate the clock wires before reading the SDC, as hold_repair.tcl does
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -layer $::env(CTS_CLOCK_LAYER)
+set_wire_rc -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_ROOT)/flow/tiler/clock_procs.tcl
@@ -227,6 +227,7 @@ puts [format "Balance: %d branches, %d late registers left, %d delay stages in %
 puts [format "Balance: %d of %d port registers over %.0f ps of the mean %.1f ps (%.1f to %.1f)" \
   $over [llength $port_pins] $tolerance $target $earliest $latest]
 
+clock_tree_rule
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

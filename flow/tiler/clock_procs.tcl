@@ -157,6 +157,31 @@ proc spine_net { k } {
   $inst setPlacementStatus PLACED
   return $net
 }
+# Give every net of the scripted tree the root nets' non-default rule (double spacing)
+# Top-d09's routed spine, whose stage wires took the rule, carried 10 to 11 fF a stage wire and
+# took 40.2 ps a stage at SS, where the east trunk's stages, of the same buffer and length but
+# without the rule, carried 15 to 22 fF (10 to 19 fF of it coupling) and took 47.4 ps; the tile
+# tree's two level-2 branches of each row, of equal length, differed by 19 to 47 ps. With the
+# rule on every scripted net (the port buffer's net, the roots' and trunks' nets, the spine, the
+# delay stages and the tile tree), each stage sees about the same few neighbours, and the
+# estimate's clock wire (CLOCK_WIRE_RES, CLOCK_WIRE_CAP) is taken from the spine's. The nets are
+# those of clock sig type whose names start with clock_, as the tree step names them.
+proc clock_tree_rule {} {
+  set rule [spine_rule]
+  if { $rule eq "NULL" } {
+    error "no non-default rule for the clock tree's nets"
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] eq "CLOCK" && [string match clock_* [$net getName]] \
+           && [$net getNonDefaultRule] eq "NULL" } {
+      $net setNonDefaultRule $rule
+      incr count
+    }
+  }
+  puts "Clock tree: non-default rule [$rule getName] given to $count more tree nets"
+}
+
 # The spine stage that a root hangs on: 0 for the port buffer's net, -1 for any other net
 proc spine_tap_of { root_name } {
   set block [ord::get_db_block]

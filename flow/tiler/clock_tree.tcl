@@ -1,6 +1,8 @@
 # Shetland-TLR top clock tree structure
 
 source $::env(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+# The top's clock wires are estimated as the routed spine of top-d09 gave them (back_end.mk)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster $::env(TILE_TREE_BUFFER)]

@@ -31,15 +31,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # arrival, and picks it when it is read. Picked with no wires estimated, that register stood
 # 223 ps early of the routed mean at FF, so that the flow met hold at scan_in[19] while
 # sign-off, which reads its parasitics first, missed it by 92.8 ps (top-d03). Every wire is
-# first estimated on the clock's layer, which gives the clock nets the values that they keep,
-# and the signal wires are estimated again once the SDC has named the clock nets.
+# first estimated with the clock's wire figures (back_end.mk), which gives the clock nets the
+# values that they keep, and the signal wires are estimated again once the SDC has named the
+# clock nets.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -layer $::env(CTS_CLOCK_LAYER)
+set_wire_rc -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 
 # Hold the clock gates' test enables as sign-off does

@@ -140,6 +140,7 @@ foreach root_name {clock_core_root clock_east_root clock_west_port_root clock_ea
 # With both corners loaded, axi_clk gets one corner's latency up to the divider at the other
 # too, which showed setup misses of 234 ps between the AXI registers and the counters at the
 # global route of top-d02 and a 514 ps hold miss that single-corner timing puts at 46 ps.
+clock_tree_rule
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

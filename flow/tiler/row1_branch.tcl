@@ -111,6 +111,11 @@ for { set stage 1 } { $stage <= $stages } { incr stage } {
   [$inst findITerm A] connect $previous
   set previous [odb::dbNet_create $block ${name}_net]
   $previous setSigType CLOCK
+  # The branch's nets take the tile tree's non-default rule, as the tree step gave it
+  set rule [[[$tile_root findITerm Y] getNet] getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    $previous setNonDefaultRule $rule
+  }
   [$inst findITerm Y] connect $previous
 }
 $upper_input connect $previous
