@@ -20,9 +20,12 @@ module tiler_counters (
   logic [6:0][31:0] count;
   logic [6:0][31:0] count_next;
   logic [6:3][31:0] increment;
-  logic [2:0][31:0] count_plus_one;
-  logic [31:0]      count_plus_two;
-  logic [31:0]      count_plus_three;
+  // The sums are kept as nets of their own: without that, synthesis folded the
+  // event into each incrementer's carry chain, and in_valid, through
+  // prim_accepted, missed setup into the counters on every routed top.
+  (* keep *) logic [2:0][31:0] count_plus_one;
+  (* keep *) logic [31:0]      count_plus_two;
+  (* keep *) logic [31:0]      count_plus_three;
   logic             snapshot_clk;
 
   // Select the sums of the late events
