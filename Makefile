@@ -1,6 +1,9 @@
 # Shetland-TLR build
 
 FLOW_HOME ?= /opt/orfs/flow
+# The clock report and flat timing scripts read the kit's views from FLOW_HOME, and an empty
+# environment (make signoff from a clean shell) has none.
+export FLOW_HOME
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 NUM_CORES ?= 4
 TASKSET ?=
