@@ -15,12 +15,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Estimate the clock wires before reading the SDC, as hold_repair.tcl does
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -layer $::env(CTS_CLOCK_LAYER)
+set_wire_rc -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_ROOT)/flow/tiler/clock_procs.tcl
@@ -51,7 +51,7 @@ proc pin_latency { pin clock_name } {
 set clk_mean [clock_register_latency clk {.}]
 puts [format "Balance: clk registers at %.1f ps, axi_clk registers at %.1f ps" $clk_mean \
   [clock_register_latency axi_clk {.}]]
-delay_to clock_axi_root $clk_mean [list clock_register_latency axi_clk {.}]
+spine_to clock_axi_root $clk_mean [list clock_register_latency axi_clk {.}]
 
 # The scissor capture and counter snapshot registers, to the axi_clk registers
 # Both sets trade data with the axi_clk registers every AXI cycle and with the core's
@@ -61,8 +61,8 @@ delay_to clock_axi_root $clk_mean [list clock_register_latency axi_clk {.}]
 set axi_target [clock_register_latency axi_clk {.}]
 set scissor_pattern {^scissor_core(\\?\[|\$|$)}
 set snapshot_pattern {^u_counters[/.]snapshot_value(\\?\[|\$|$)}
-delay_to clock_scissor_root $axi_target [list clock_register_latency clk $scissor_pattern]
-delay_to clock_snapshot_root $axi_target [list clock_register_latency clk $snapshot_pattern]
+spine_to clock_scissor_root $axi_target [list clock_register_latency clk $scissor_pattern]
+spine_to clock_snapshot_root $axi_target [list clock_register_latency clk $snapshot_pattern]
 detailed_placement
 estimate_parasitics -placement
 
@@ -227,6 +227,7 @@ puts [format "Balance: %d branches, %d late registers left, %d delay stages in %
 puts [format "Balance: %d of %d port registers over %.0f ps of the mean %.1f ps (%.1f to %.1f)" \
   $over [llength $port_pins] $tolerance $target $earliest $latest]
 
+clock_tree_rule
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
