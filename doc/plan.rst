@@ -222,16 +222,33 @@ along the south channel; a west and an east port tree, with every register on
 a port path (or its clock gate) at each end; and two small trees beside the
 port, one for the scissor capture registers and one for the counter snapshot
 gate. One tree over both ends gave its east leaves 600 ps more latency than its
-west ones. Stages of the east trunk's kind (its buffer, placed alternately at
-the root and 100 um east of it, so that each drives the trunk's length of
-wire), and single delay buffers for the rest, then bring every register tree
-and the tile flops (tile pin latency plus the tile's own mean insertion, which
-the tile's views carry) to one latency, that of the latest of them. Stages of
-that kind slow from FF to SS as the trunk does; chains of small delay buffers
+west ones. Every root beside the port then hangs on one shared spine: a chain
+of stages of the east trunk's kind (its buffer, placed alternately beside the
+roots and 100 um east of them, every other row, so that each drives the
+trunk's length of wire). A root taps the spine at the last stage that keeps it
+within half a step of its target, and single delay buffers make up the rest;
+the east root and the east port root, which the east trunk feeds, are delayed
+by stages of the same kind of their own. So every register tree and the tile
+flops (tile pin latency plus the tile's own mean insertion, which the tile's
+views carry) come to one latency, that of the latest of them. Stages of that
+kind slow from FF to SS as the trunk does; chains of small delay buffers
 slowed twice as much and left the west tree 200 ps ahead of the east one at FF
 (top-d01), and the scissor registers, delayed by such chains at their clock
 pins, 135 ps before the dispatcher's registers at FF where they stood 22 ps
-after them at SS (top-d06, tree step). The east tree is the latest: its trunk
+after them at SS (top-d06, tree step). On the spine the paths between two
+trees share the stages up to the earlier tap, which sign-off gives back as
+clock reconvergence pessimism. Every net of the scripted tree takes the
+register trees' non-default rule (double spacing), but for the upper row's
+four level-1 tile nets, which the middle channel has no room for, and the
+flow estimates clock wires at M4's resistance and the capacitance of a
+double-spaced wire (20.3 ohm and 0.100 fF per um): chains of their own for
+each root, without the rule (top-d07), came out about 11 ps a stage slower
+after routing than estimated, from about 20 fF of coupling on each stage
+wire, and with the rule on the spine alone (top-d09) the spine came out 12 ps
+a stage faster than the platform's M5 figures estimated, while the east trunk
+did not. With the rule everywhere and the new figures, the spine's trees came
+out within 20 ps of their estimate and the east tree 60 to 80 ps after it
+(top-d11). The east tree is the latest: its trunk
 is 800 um long, and it arrives about 190 ps after the tile flops without any
 delay buffer (top-c08). One latency for all lets the chain paths into the first
 tiles and out of the last ones, and the pipes' hops across the middle of the
@@ -320,3 +337,13 @@ The RTL is frozen as of commit ``dc07a4d``, the last commit that changed
 routed lane tile and the top's clock trees had run on it. A later RTL change
 needs a reason from a report, a review or a failing test, and goes through
 the same bench, mutant, coverage and sign-off runs.
+
+One RTL change has been made since: commit ``4cfc9d6`` keeps the counters'
+sums (``count_plus_one``, ``count_plus_two``, ``count_plus_three``) as nets
+of their own with ``(* keep *)``. Its reason is in the sign-off reports:
+``in_valid`` into the counters missed setup on every routed top (top-d07
+-131 ps), since synthesis folded the event into each incrementer's carry
+chain. The function is unchanged; the bench, mutants and coverage passed on it
+with the same seven surviving mutants, and top-d11 was built from it (run
+record "Top level: double spacing on every tree net, a calibrated clock wire
+estimate, and the counters' sums kept").

@@ -509,3 +509,43 @@ tree and routing.
      - 41 (router); drc 5
      - port skew 107 ps at SS; 3 LVS shorts
      - top_d09
+   * - top-d10
+     - tiler
+     - as top-d09, with double spacing on every tree net and the calibrated clock wire estimate, to global route (branch top-d10)
+     - -147.0 (second slow pass)
+     - -51,295
+     - +9.7 (FF)
+     - 0
+     -
+     - 10,715 hold buffers; 0 of 675 port registers over 30 ps (estimate)
+     - top_d11
+   * - top-d11
+     - tiler
+     - as top-d10 with the counters' sums kept, from synthesis (branch top-d11)
+     - -86.1 (second slow pass)
+     - -6,900
+     - +10.0 (FF)
+     - 0
+     - 14
+     - 4,907 hold buffers; 48,144 cells, utilization 77.0%
+     - top_d11
+   * - top-d11 sign-off
+     - tiler
+     - routed, streamed, every sign-off check with --record
+     - -170
+     - -5,318
+     - -26 (FF)
+     - 0
+     - 14 (router); drc passes
+     - port skew 63 ps at SS; 6 LVS shorts; clock report 5 of 9 missed
+     - top_d11
+   * - make signoff (03efa6d)
+     - both
+     - clean clone, every level to GDS, sign-off and own checks, NUM_CORES=8
+     - -180 (top)
+     - -31,670
+     - -104 (FF)
+     - 0
+     - 0
+     - 230 minutes; tile SIGNOFF PASS; 15 of 22 steps passed
+     - top_d11

@@ -15,16 +15,16 @@ lane_tile,timed_endpoints,20976
 lane_tile,wire_length_um,170023
 tiler,bench_cycles,9264
 tiler,bench_records_per_kcycle,999.4
-tiler,cell_area_um2,6954.34
+tiler,cell_area_um2,6540.3
 tiler,core_area_um2,191389
 tiler,die_area_um2,193660
 tiler,excepted_endpoints,8
 tiler,exceptions,10
-tiler,hold_slack_ns,-0.119556
+tiler,hold_slack_ns,-0.026086
 tiler,max_delays_ns,2.829
 tiler,period_ns,0.943
-tiler,power_mw,262.68
-tiler,setup_slack_ns,-0.18578
-tiler,synth_cells,33842
+tiler,power_mw,261.292
+tiler,setup_slack_ns,-0.170084
+tiler,synth_cells,34157
 tiler,timed_endpoints,51748
-tiler,wire_length_um,542481
+tiler,wire_length_um,522859

@@ -4,15 +4,15 @@ Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record
 
 ![Routed lane tile, run tile-r04: 79.056 x 102.6 um, M1 to M6](runs/tile_route_04.png)
 
-The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04, and again on the tile rebuilt from a clean clone. The latest top level, top-d07 (commit `9c9c6ee`), is routed to GDS and `signoff run` ran every check on it in one run: 23 checks pass, drc, routing, IR drop (VDD 1.13%, VSS 1.12%) and the function checks among them, levels and power pass when run again with the tile's sign-off folder in place, LVS and parasitics fail only their 'tool:' rows, and slack (setup -186 ps at SS with TT and FF met, hold -100 ps at FF, shift-mode hold -120 ps), clocks (port skew 151 ps) and electrical (slew) fail. The top's clock targets are missed. A later trial, top-d09 (one shared delay spine at the port, branch `top-d09`, not on main), met hold better (-34 ps at FF) and port skew better (107 ps) but setup worse (-401 ps), and its detailed route left 41 violations with 3 shorts. Status lists every miss.
+The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04, and again on the tile rebuilt from a clean clone. The latest top level, top-d11 (main's flow since commit `bbeb2c9`, built from commit `0ba34b2`), is routed to GDS and `signoff run` ran every check on it in one run: 22 checks pass, among them drc, IR drop (VDD 1.13%, VSS 1.12%), power, equivalence, gate-level simulation and the function checks; parasitics and LVS's well item fail only their 'tool:' rows; slack (setup -170 ps at SS with TT and FF met, hold -20 / -18 / -26 ps at SS / TT / FF), clocks (port skew 63 ps at SS, clock slew 120 ps at TT), electrical (slew), routing and LVS (14 router violations with 7 shorts in one 3 x 6 um spot at the west edge) fail. Levels failed in that run only because the tile's sign-off report predated the counters change; the tile's sign-off run again on the current RTL gave SIGNOFF PASS, and levels then passed. Against top-d07, main's flow before it, hold went from -100 to -26 ps, port skew from 151 to 63 ps, setup from -186 to -170 ps and the clock targets from 7 to 5 of 9 missed, while top-d07 routed clean. Status lists every miss.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `top-d09` from commit `0ef4537` (branch `top-d09`, on top-d07's placement), `bench-03` ran on commit `6ed7bff`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
+Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `top-d09` from commit `0ef4537` (branch `top-d09`, on top-d07's placement), `top-d10` from commit `a0717e2` (branch `top-d10`, on top-d07's placement, to global route), `top-d11` from commit `0ba34b2` (branch `top-d11`, merged into main as `bbeb2c9`), `make signoff` from a clean clone of `03efa6d`, `bench-03` ran on commit `6ed7bff`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-d07 |
+| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-d11 |
 | Lane tile setup slack, SS / TT / FF | at least 0 | +41.6 / +204.3 / +227.4 ps, both modes | tile-r04 |
 | Lane tile hold slack, SS / TT / FF | at least 0 | +23.9 / +14.7 / +4.5 ps, both modes | tile-r04 |
 | Tile insertion delay | at most 200 ps | 197.1 ps at the latest register, 170.1 ps mean (SS) | tile-r04, `make tile-clock-report` |
@@ -20,27 +20,27 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Tile edge registers | west early, east late, within 30 ps of the mean | west -3.4 ps, east +22.2 ps | tile-r04, `make tile-clock-report` |
 | Tile static IR drop | the tile's 0.5% share of 2% | 0.26% VDD, 0.25% VSS | tile-r04 |
 | Tile DRC, LVS, router violations | none | 0, clean, 0 | tile-r04 |
-| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-d07 |
-| Top setup slack, SS / TT / FF | at least 0 | -186 ps / met / met (616 endpoints at SS); top-d04: -270 / -19 ps / met | top-d07, top-d04 |
-| Top hold slack, SS / TT / FF | at least 0 | -82 / -83 / -100 ps (813 endpoints at FF); shift mode -120 / -96 / -99 ps; top-d04: -43 / -38 / -31 ps, shift mode -254 ps at SS; top-d09 (trial): -30 / -31 / -34 ps (892 at FF), setup there -401 ps at SS | top-d07, top-d04, top-d09 |
-| Top port skew at `clk` | 5% of the period, 47 ps | 151 / 141 / 131 ps at SS / TT / FF, 392 of 675 registers over at SS; top-d06: 65 / 63 / 58 ps, 47 over at SS and 1 at TT and FF; top-d04: 134 ps; top-d09 (trial): 107 / 85 / 72 ps, 466 over at SS | top-d07, top-d06, top-d04, top-d09 |
-| Top static IR drop | the top's 1.5% share of 2% | VDD 1.13%, VSS 1.12% (top-d03: VSS 3.79% on one row under a mask bank) | top-d07 |
-| Top insertion to tile pins, spread | 395 ps, 15 ps | 681.9 ps, 39.3 ps | top-d07, `make tiler-clock-report` |
-| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 991.5 ps, 282.1 ps, 870.4 ps | top-d07, `make tiler-clock-report` |
-| Top routing | no violations | 0 router violations, routing and drc pass, 0 global-route overflow | top-d07 |
-| Top utilization | | 77.2% of the core, macros included | top-d07 |
-| Tile models against flat timing | within 10 ps on every tile-boundary path | up to +61.4 ps setup and +41.7 ps hold at SS, +31.2 and +24.5 ps at FF (models optimistic; cause in the run record "Top level: repair one corner a session, trunk-like root delays, denser grid") | top-d07, `make flat-timing` |
+| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-d11 |
+| Top setup slack, SS / TT / FF | at least 0 | -170 ps / met / met (310 endpoints at SS, 5.3 ns in all); output setup at the tile scan outputs -59 / -2 ps / met; top-d07: -186 ps / met / met (616 endpoints) | top-d11, top-d07 |
+| Top hold slack, SS / TT / FF | at least 0 | -20 / -18 / -26 ps (59, 131 and 1,030 endpoints), shift mode the same; top-d07: -82 / -83 / -100 ps (813 at FF), shift mode -120 ps | top-d11, top-d07 |
+| Top port skew at `clk` | 5% of the period, 47 ps | 63 / 49 ps at SS / TT (44 and 6 of 674 registers over), met at FF; top-d07: 151 / 141 / 131 ps | top-d11, top-d07 |
+| Top static IR drop | the top's 1.5% share of 2% | VDD 1.13%, VSS 1.12% (top-d03: VSS 3.79% on one row under a mask bank) | top-d11 |
+| Top insertion to tile pins, spread | 395 ps, 15 ps | 549.1 ps, 37.9 ps; top-d07: 681.9 ps, 39.3 ps | top-d11, top-d07, `make tiler-clock-report` |
+| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 816.9 ps, 186.1 ps, 645.2 ps; top-d07: 991.5 ps, 282.1 ps, 870.4 ps | top-d11, top-d07, `make tiler-clock-report` |
+| Top routing | no violations | 14 router violations (7 shorts) within x 9 to 13 um and y 140 to 147 um, the west edge beside the setup store's SRAM; 0 global-route overflow; drc passes; top-d07: 0 violations, routing and drc pass | top-d11, top-d07 |
+| Top utilization | | 77.0% of the core, macros included | top-d11 |
+| Tile models against flat timing | within 10 ps on every tile-boundary path | up to +60.4 ps setup and +41.9 ps hold at SS, +31.9 and +24.8 ps at FF (models optimistic; cause in the run record "Top level: repair one corner a session, trunk-like root delays, denser grid") | top-d11, `make flat-timing` |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-03, tile-r04 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | bench-03, tile-r04 |
 | Lane tile cells | planned 24,000, ceiling 48,000 | 35,581 placed (without fill and taps), 30,940 after synthesis | tile-r04 |
-| Top's own cells | planned 14,000, ceiling 28,000 | 33,842 after synthesis (over the ceiling) | top-p05 |
+| Top's own cells | planned 14,000, ceiling 28,000 | 34,157 after synthesis with the counters' sums kept (over the ceiling); 33,842 before | top-d11, top-p05 |
 | Tile outline | 1.3:1, 57% | 79.056 x 102.600 um, 1.298, 63.2% after routing | tile-r04 |
 | Lanes and total cells | `LANES` 12 to 16, about 400,000 cells | 16 lanes, about 526,000 cells | lane_count |
 
 ## Status
 
-RTL freeze: the RTL is frozen as of commit `dc07a4d`, declared at commit `2787256`. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen as of commit `dc07a4d`, declared at commit `2787256`. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: commit `4cfc9d6` keeps the counters' sums as nets of their own (`(* keep *)`), because `in_valid` into the counters missed setup on every routed top (top-d07 -131 ps) where synthesis had folded the event into the incrementers' carry chains; the function is unchanged, and the bench, mutants (the same seven survivors) and coverage passed on it (doc/plan.rst, "RTL freeze").
 
 Closed:
 
@@ -53,22 +53,23 @@ Closed:
 - The top level is routed, filled and streamed without a router violation (top-d02, top-d03, top-d04, top-d06, top-d07). On top-d07 `signoff run` ran every check in one run, both modes, with `--record` (figures in `runs/signoff.csv`): lock, size, design, placement, structure, grid, equivalence, crossings, corners, bench, coverage, power, IR drop, exceptions, constraints, SDC, macros, gate-level simulation, routing, RTL, mutants, goals and drc pass, and LVS and parasitics fail only their 'tool:' rows. Levels failed in that run and power counted the tiles at nothing, because the tile's own sign-off folder was missing from that build folder; run again with it in place, both pass and power reads 262.68 mW (run record "Top level: slow-corner balancing, port and scissor roots").
 - Both rails meet the static drop limit on top-d04 and top-d07 (VDD 1.13%, VSS 1.12%): the rows that ran just outside an SRAM grid's halo without a via to M5 are cut.
 - Setup is repaired with one corner loaded a session, in four passes, and a scan input that misses hold on a shared net gets a buffer of its own first; the repair sessions estimate the clock wires before reading the SDC, so that the port budgets reference the register that sign-off picks. Against top-d03, setup at SS went from -757 to -270 ps and hold at FF from -93 to -31 ps. Hold is repaired with one corner loaded a session (the tree step's two-corner session had chased a 514 ps hold miss that is 46 ps alone), and the register trees are delayed by stages of the east trunk's kind, so that they stand within 37 ps of each other at FF as well as at SS (run record "Top level: repair one corner a session, trunk-like root delays, denser grid").
-- The scan shift passes on all 20 chains of the routed top-d02 (412 s), top-d03 (372 s), top-d04 (446 s), top-d07 (380 s, `make tiler-scan`) and top-d09 (392 s).
+- The scan shift passes on all 20 chains of the routed top-d02 (412 s), top-d03 (372 s), top-d04 (446 s), top-d07 (380 s, `make tiler-scan`), top-d09 (392 s), top-d11 (390 s) and the top of `make signoff` (334 s).
 - The AXI root, the scissor capture root and the counter snapshot root are delayed in a session of their own with the slow corner alone (the tree step's two-corner session had read the `axi_clk` registers 117 ps early), and every register on a port path hangs on a west or east port tree of its own; at the slow-corner session the port registers stand within 30 ps of the mean (top-d06, top-d07), and top-d06's sign-off read 65 ps of port skew at SS against top-d04's 134 ps.
+- Every root beside the port hangs on one shared spine of trunk stages, every net of the scripted tree takes double spacing (but for the upper row's four level-1 tile nets), and the flow estimates clock wires at the routed spine's figures (20.3 ohm and 0.100 fF per um). On top-d11 the spine's trees came out within 20 ps of their estimate, where top-d07's root chains had come out up to 127 ps late; port skew fell from 151 to 63 ps at SS and hold from -100 to -26 ps at FF, and the scissor and snapshot registers meet their 30 ps match to `axi_clk` (run record "Top level: double spacing on every tree net, a calibrated clock wire estimate, and the counters' sums kept"). Before the global route, a repair buffer whose net would cross a tile row is moved into its driver's channel (top-d11's first global route had 180 overflow on one such net).
 - Every step that shows a project check rejecting a bad input, in CI and in `make signoff`, passes only when the check prints its own failure verdict for that fault (`scripts/expect_reject.sh`); `make flat-timing` times both corners whatever the first gives, and its bad input (the slow model at FF) is rejected on 122 of 122 pin groups (top-d07).
 - `make four-state` runs the top RTL in Icarus with all registers unknown at start and finds no control output unknown after reset; it fails when one register's reset is removed.
-- `make tiler-well-taps` and `make tiler-abutting-nets` stand in for two sign-off items that the command can't judge on this design (below); both pass on top-d02, top-d03, top-d04, top-d07 and top-d09 and fail on their bad inputs.
+- `make tiler-well-taps` and `make tiler-abutting-nets` stand in for two sign-off items that the command can't judge on this design (below); both pass on top-d02, top-d03, top-d04, top-d07, top-d09 and top-d11 and fail on their bad inputs.
 - The top's hand-off views (LEF, Liberty at SS, TT and FF written one session a corner, netlist, SPEF, SDC, GDS, pin order) are written by `make tiler-views`, last for top-d04 in `build/views_top`.
 
 Open:
 
-- Top sign-off (top-d07, in `signoff/pending`): setup at SS -186 ps (616 endpoints: `in_data` into the intake and `out_ready` into the drain's output gate, the scissor registers into the dispatcher and the counters, the edge functions, the reorder's buffers; TT and FF meet setup); output setup at the tile scan outputs (-61 ps); hold -82 / -83 / -100 ps at SS / TT / FF (813 endpoints at FF, most of them `in_data` and `in_valid` into the intake and the counters, and the counters into their snapshot registers); shift-mode hold -120 ps at the AXI inputs; port skew 151 ps at SS (392 of 675 registers); clock slew 86.4 ps at 4 pins at TT; slew on 24 intake data pins at SS. After routing, the west port tree stood 122 to 151 ps after the `clk` mean, where the slow-corner session had it within 41 ps and top-d06's sign-off, with the same port tree, at 41 to 65 ps: the root delay stages came out slower, and top-d07 had put 22 more of them (the scissor and snapshot roots') on the same rows. A trial that gave each stage a row of its own and its wire the root's double-spacing rule was stopped in detailed routing with 476 violations at the ninth of ten iterations; its change is not in this commit. Sign-off's parasitics showed why the stages ran slow: each stage wire of top-d07 carried about 20 fF of coupling to its neighbours, which the flow's estimate does not see. Top-d09 (branch `top-d09`, commit `0ef4537`, not on main) hung every root at the port on one shared spine of stages whose wires take the root nets' double spacing (run record "Top level: one shared delay spine at the port"). Sign-off there read hold -30 / -31 / -34 ps (892 endpoints at FF), port skew 107 / 85 / 72 ps, and setup -401 / -122 ps / met: the spine's stages came out 7 ps faster each than estimated (its wires lost their coupling) and the east trunk's did not, so the spine's trees stood 100 to 190 ps before the east trunk's, and the intake's registers 183 ps before the reference register of the input budgets. Its detailed route left 41 violations at the west edge, where 1,852 hold buffers of the intake's inputs crowd a 25 x 22 um box beside the setup store's SRAM, and LVS found 3 shorts there. The next step is the same rule on every trunk-like wire, the east trunk's too, with the estimate's clock wire capacitance taken from these routed wires. A hold ECO on the routed database was tried on top-d03 and stopped: its incremental detailed route did not keep the other nets' wires. Tried again on top-d07's routed database (exploratory, not committed: 3,173 delay buffers ahead of 1,169 register pins, as far as each pin's setup slack at SS allowed), its detailed route, after an incremental global route in the same session, counted 249,259 violations at 10% of its first iteration, as many as a route from scratch, and was stopped; the cause is not found. A detailed route resumed on top-d09's routed database with no global route kept the wires, but began its first iteration over the whole die with 92 violations and had 185 at 40% of it, 12 minutes in, and was stopped too. The flow's OpenRCX parasitics gave sign-off's worst setup and hold at SS on top-d07 to 0.1 ps, so such an ECO can judge itself without a sign-off run.
-- `in_valid` into the counters misses setup on every top (top-d07 -131 ps): synthesis folds the event into the 32-bit incrementer's carry chain. An exploratory synthesis with `(* keep *)` on the counters' sums gained 151 ps on that path (+34.2 to +185.1 ps at SS, ideal clock, no wires; run record "Top level: one shared delay spine at the port"). The RTL is frozen and the change is not made; the reports give its reason, and it then needs the bench, mutant, coverage and sign-off runs again.
-- The flow's scan-input isolation (`hold_repair.tcl`) gave `find_timing_paths` its 10 ps hold margin in seconds where the command reads ps, so through top-d09 only scan inputs already missing hold got a net of their own; fixed after top-d09, and not yet run.
-- Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01 and on top-d04 (`--only lvs,parasitics`), and both items still fail there and on top-d02, top-d03, top-d07 and top-d09 (signoff 1.6d).
-- Top clock targets: 7 of 9 missed (table above; top-d09 misses 6, with 834.8 ps to its latest flop and 606.2 ps to its latest tile pin); the scissor and snapshot registers stand 50.9 and 73.8 ps after the `axi_clk` mean on top-d07 against 30. The east tree's trunk alone brings its registers to about 830 ps, and every other tree is delayed to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 90 ps of hold at every input port.
-- Flat timing (`make flat-timing` on top-d07's sign-off netlist and parasitics, both corners): the tile models are optimistic against flat timing by up to 41.7 ps on hold and 61.4 ps on setup at SS and 24.5 and 31.2 ps at FF, against the 10 ps limit. `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`, top-d02); an early view or a derate on the model arcs sized from that spread is not done.
-- `make signoff` from a clean clone of `cc7c784` at 8 threads ran in 312 minutes, but not as one clean pass: 17 steps passed and 5 failed. The tile to GDS took 2,848 s, its views 91 s and its sign-off 1,378 s (SIGNOFF PASS with tile-r04's figures, which the script then counted as a failure; fixed in `1eed79f`). The top's flow was ended after 5,280 s, in its detailed route, by the kernel for memory (19 GB) while top-d04's sign-off ran beside it, and the next step (`tiler-views`, 4,144 s) built the top again to GDS. The top's sign-off took 3,222 s and reproduced top-d03's figures to the picosecond (setup -757 ps); it failed as top-d03 did, and its record check failed against top-d04's figures. The top's scan steps took 828 s, the clock report failed its targets, the well-tap and abutting-net steps passed, flat timing failed at SS (633 s), and the four-state steps passed. Two weaknesses were found and are fixed: `make flat-timing` stopped at the first corner that failed, so FF was never timed, and its bad-input step then passed only because the FF figures it copied were missing. A second run, from a clean clone of `e25b0ae` at 8 threads, passed every tile step (tile to GDS 2,436 s, views 102 s, sign-off 1,330 s with SIGNOFF PASS, scan and clock report steps 148 s) and was again ended in the top's detailed route by the kernel for memory (19.6 GB, 82 minutes into the top's flow), with top-d09's final report and a routing trial beside it; it was then stopped. Its one-pass time is still not known: the run needs the machine to itself, since the top's detailed route takes 18 to 20 GB.
+- Top sign-off (top-d11, in `signoff/pending`; run record "Top level: double spacing on every tree net, a calibrated clock wire estimate, and the counters' sums kept"): setup at SS -170 ps (310 endpoints: `in_data` into the intake through up to nine hold buffers, with the input budget counted from a reference at 768 ps and the intake's registers capturing at 625 ps; TT and FF meet setup; `in_valid` into the counters still misses by 62 ps, against 131 ps on top-d07); output setup at the tile scan outputs -59 / -2 ps at SS / TT; hold -20 / -18 / -26 ps at SS / TT / FF (1,030 endpoints at FF, most of them tile outputs into the reorder, whose tree stands 60 to 80 ps after the others; at SS scan inputs in the drain and the dispatcher); port skew 63 / 49 ps at SS / TT (44 and 6 of 674 registers over); clock slew 120 ps at TT on 7 pins (the setup store's `fetch_valid` the worst); slew at SS on 22 intake pins (0.475 ns); the detailed route left 14 violations, 7 of them shorts, within x 9 to 13 um and y 140 to 147 um, at the west edge beside the setup store's SRAM, where the intake's inputs and their hold buffers crowd the SRAM's left-edge pins (top-d09 left 41 there; top-d07 routed clean), and LVS finds 6 shorts there; drc passes. The tree's estimate now follows the routed spine within 2 ps a stage, but the east trunk and the east strip's register tree still run 60 to 80 ps later than estimated. Next: calibrate the east tree (its trunk's stages and the register tree below its root), make room at the west edge for the intake's hold buffers, and bring the east tree's latency down, since every tree is brought to it and the 5% derate on that much unshared clock costs every port path.
+- Top-d07, main's flow before top-d11 (commit `9c9c6ee`): setup -186 ps at SS, hold -82 / -83 / -100 ps, port skew 151 / 141 / 131 ps, clock slew 86.4 ps, routing, drc and LVS clean but for the 'tool:' rows (run record "Top level: slow-corner balancing, port and scissor roots"). Top-d09 (branch `top-d09`): hold -34 ps at FF, port skew 107 ps, setup -401 ps, 41 router violations (run record "Top level: one shared delay spine at the port"). Top-d10 (branch `top-d10`, top-d07's placement, not routed): setup -147.0 ps at the tree step (estimate) with 10,715 hold buffers, where top-d11 had -86.1 ps and 4,907.
+- A hold ECO on the routed database is not a flow stage yet. Tried on top-d03 and stopped (its incremental detailed route did not keep the other nets' wires), and again on top-d07's routed database (exploratory, not committed: 3,173 delay buffers ahead of 1,169 register pins): its detailed route, after an incremental global route in the same session, counted 249,259 violations at 10% of its first iteration, as many as a route from scratch, and was stopped; the cause is not found. A detailed route resumed on top-d09's routed database with no global route kept the wires, but began its first iteration over the whole die with 92 violations and had 185 at 40% of it, 12 minutes in, and was stopped too. The flow's OpenRCX parasitics gave sign-off's worst setup and hold at SS to 0.1 ps on top-d07 and to 0.03 ps on top-d11, so such a stage can judge itself without a sign-off run.
+- Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01 and on top-d04 (`--only lvs,parasitics`), and both items still fail there and on top-d02, top-d03, top-d07, top-d09 and top-d11 (signoff 1.6d).
+- Top clock targets: 5 of 9 missed on top-d11 (table above; top-d07 7, top-d09 6); the scissor and snapshot registers now stand +16.9 and -6.2 ps from the `axi_clk` mean, within their 30 ps. The east tree's 800 um trunk and its register tree bring its registers to about 750 ps routed, and every other tree is brought to it for port skew and hold, which gives up the insertion and the 420 ps divided-clock targets; the 5% derate on that much unshared clock costs about 140 ps of every input port's window (`in_data[11]`: reference at 768 ps late, capture at 625 ps early).
+- Flat timing (`make flat-timing` on top-d11's sign-off netlist and parasitics, both corners): the tile models are optimistic against flat timing by up to 41.9 ps on hold and 60.4 ps on setup at SS and 24.8 and 31.9 ps at FF, against the 10 ps limit (top-d07: 41.7, 61.4, 24.5 and 31.2 ps). `write_timing_model` writes each arc from the late path, so hold between tiles launches on the late clock-to-output (312.3 ps against 284.3 ps on the early path of `res_out[138]`, top-d02); an early view or a derate on the model arcs sized from that spread is not done.
+- `make signoff` ran in one pass from a clean clone of `03efa6d` (main's flow of top-d07, before the merge of top-d11), with an empty environment, at its default 8 threads: 230 minutes, with top-d11's flow and sign-off running beside it (run record "Top level: double spacing on every tree net, a calibrated clock wire estimate, and the counters' sums kept"). The tile to GDS took 2,322 s, its views 71 s, its sign-off 895 s (SIGNOFF PASS); the top to GDS 6,795 s (0 router violations), its views 120 s, its sign-off 2,745 s (SIGNOFF FAIL on slack, clocks and electrical, within 7 ps of top-d07's figures); the scan, well-tap, abutting-net and four-state steps and their bad inputs passed. 15 of 22 steps passed: the tile's and the top's clock reports and flat timing, each with its bad input, failed at once because the Makefile did not export `FLOW_HOME` to their scripts (every earlier run had it in the shell). Commit `5d4f26f` exports it, and the six steps, run again in that folder from an empty environment, gave the tile's clock report PASS (21 s), the top's 7 of 9 targets missed as on top-d07 (40 s), flat timing its figures at both corners (1,129 s, failing as on top-d07), and each bad input rejected (14, 27 and 62 s). `make signoff` has not run on main since the merge of top-d11, so its time for the current flow is not measured; earlier attempts (`cc7c784`, `e25b0ae`) were ended by the kernel for memory with other runs beside them.
 - The top's hand-off Liberty is written from a top that misses timing, and no check reads it yet.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (total about 526,000 cells against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
 - Seven top mutants survive, each with its reason in the run record "Bench and mutants".
