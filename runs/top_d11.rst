@@ -391,8 +391,11 @@ Left open and next
   (fewer, stronger stages, or roots nearer its sinks) is the next change to
   the tree, and room at the west edge for the intake's hold buffers the next
   to the floorplan.
-- Clock slew at TT (120.1 ps on 7 pins, the setup store's registers the
-  worst) is new with top-d11 and not yet traced.
+- Clock slew at TT (120.1 ps on 7 pins) is new with top-d11. The worst pin,
+  ``u_setup_store/fetch_valid``'s clock at x 66.8, y 211.4 um, hangs at the
+  end of 169 um of wire from a buffer that the tree step's long-wire repair
+  put in the middle channel (``wire11834``, BUFx12, at x 140.0, y 122.6 um);
+  the other six pins are not yet traced.
 - A hold repair on the routed database is not a flow stage yet (run record
   "Top level: one shared delay spine at the port").
 - ``make signoff`` has not run on main since the merge of top-d11.

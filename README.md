@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- Top sign-off (top-d11, in `signoff/pending`; run record "Top level: double spacing on every tree net, a calibrated clock wire estimate, and the counters' sums kept"): setup at SS -170 ps (310 endpoints: `in_data` into the intake through up to nine hold buffers, with the input budget counted from a reference at 768 ps and the intake's registers capturing at 625 ps; TT and FF meet setup; `in_valid` into the counters still misses by 62 ps, against 131 ps on top-d07); output setup at the tile scan outputs -59 / -2 ps at SS / TT; hold -20 / -18 / -26 ps at SS / TT / FF (1,030 endpoints at FF, most of them tile outputs into the reorder, whose tree stands 60 to 80 ps after the others; at SS scan inputs in the drain and the dispatcher); port skew 63 / 49 ps at SS / TT (44 and 6 of 674 registers over); clock slew 120 ps at TT on 7 pins (the setup store's `fetch_valid` the worst); slew at SS on 22 intake pins (0.475 ns); the detailed route left 14 violations, 7 of them shorts, within x 9 to 13 um and y 140 to 147 um, at the west edge beside the setup store's SRAM, where the intake's inputs and their hold buffers crowd the SRAM's left-edge pins (top-d09 left 41 there; top-d07 routed clean), and LVS finds 6 shorts there; drc passes. The tree's estimate now follows the routed spine within 2 ps a stage, but the east trunk and the east strip's register tree still run 60 to 80 ps later than estimated. Next: calibrate the east tree (its trunk's stages and the register tree below its root), make room at the west edge for the intake's hold buffers, and bring the east tree's latency down, since every tree is brought to it and the 5% derate on that much unshared clock costs every port path.
+- Top sign-off (top-d11, in `signoff/pending`; run record "Top level: double spacing on every tree net, a calibrated clock wire estimate, and the counters' sums kept"): setup at SS -170 ps (310 endpoints: `in_data` into the intake through up to nine hold buffers, with the input budget counted from a reference at 768 ps and the intake's registers capturing at 625 ps; TT and FF meet setup; `in_valid` into the counters still misses by 62 ps, against 131 ps on top-d07); output setup at the tile scan outputs -59 / -2 ps at SS / TT; hold -20 / -18 / -26 ps at SS / TT / FF (1,030 endpoints at FF, most of them tile outputs into the reorder, whose tree stands 60 to 80 ps after the others; at SS scan inputs in the drain and the dispatcher); port skew 63 / 49 ps at SS / TT (44 and 6 of 674 registers over); clock slew 120 ps at TT on 7 pins (the worst, the setup store's `fetch_valid`, at the end of 169 um of wire from a buffer that the tree step's long-wire repair put in the middle channel); slew at SS on 22 intake pins (0.475 ns); the detailed route left 14 violations, 7 of them shorts, within x 9 to 13 um and y 140 to 147 um, at the west edge beside the setup store's SRAM, where the intake's inputs and their hold buffers crowd the SRAM's left-edge pins (top-d09 left 41 there; top-d07 routed clean), and LVS finds 6 shorts there; drc passes. The tree's estimate now follows the routed spine within 2 ps a stage, but the east trunk and the east strip's register tree still run 60 to 80 ps later than estimated. Next: calibrate the east tree (its trunk's stages and the register tree below its root), make room at the west edge for the intake's hold buffers, and bring the east tree's latency down, since every tree is brought to it and the 5% derate on that much unshared clock costs every port path.
 - Top-d07, main's flow before top-d11 (commit `9c9c6ee`): setup -186 ps at SS, hold -82 / -83 / -100 ps, port skew 151 / 141 / 131 ps, clock slew 86.4 ps, routing, drc and LVS clean but for the 'tool:' rows (run record "Top level: slow-corner balancing, port and scissor roots"). Top-d09 (branch `top-d09`): hold -34 ps at FF, port skew 107 ps, setup -401 ps, 41 router violations (run record "Top level: one shared delay spine at the port"). Top-d10 (branch `top-d10`, top-d07's placement, not routed): setup -147.0 ps at the tree step (estimate) with 10,715 hold buffers, where top-d11 had -86.1 ps and 4,907.
 - A hold ECO on the routed database is not a flow stage yet. Tried on top-d03 and stopped (its incremental detailed route did not keep the other nets' wires), and again on top-d07's routed database (exploratory, not committed: 3,173 delay buffers ahead of 1,169 register pins): its detailed route, after an incremental global route in the same session, counted 249,259 violations at 10% of its first iteration, as many as a route from scratch, and was stopped; the cause is not found. A detailed route resumed on top-d09's routed database with no global route kept the wires, but began its first iteration over the whole die with 92 violations and had 185 at 40% of it, 12 minutes in, and was stopped too. The flow's OpenRCX parasitics gave sign-off's worst setup and hold at SS to 0.1 ps on top-d07 and to 0.03 ps on top-d11, so such a stage can judge itself without a sign-off run.
 - Two rows in `signoff/pending` start with 'tool:': lvs counts every n-well inside the tiles as untapped (the taps are in the tiles' own cells, and the tile's own run passed the item on the same GDS), and parasitics counts the 8,260 nets that join abutting tile pins as unextracted (they have no wire). `make tiler-well-taps` (0 of 4,164 merged n-wells without a tap on top-d03) and `make tiler-abutting-nets` (all 8,260 such nets join touching pins) stand in for them. Both rows were tried again with signoff 1.6d on top-d01 and on top-d04 (`--only lvs,parasitics`), and both items still fail there and on top-d02, top-d03, top-d07, top-d09 and top-d11 (signoff 1.6d).
