@@ -51,7 +51,7 @@ Closed:
 - `make tile-clock-report` meets all five tile clock targets on tile-r04 and fails on a tile without its tree.
 - Scan: eight location-ordered chains in each tile with a lockup latch at each scan output, four chains of the top's own flops, and `scan_en` passed through each tile. `scripts/scan_shift_sim.sh` shifted a pattern through all 20 chains of the routed top (top-c08) with the routed tile's netlist (tile-r04) in all 16 places, in 364 s; it fails on a tile with one chain broken (in CI) and on a top with chain 17 broken (previous run).
 - The top level is routed, filled and streamed without a router violation (top-d02, top-d03, top-d04, top-d06, top-d07). On top-d07 `signoff run` ran every check in one run, both modes, with `--record` (figures in `runs/signoff.csv`): lock, size, design, placement, structure, grid, equivalence, crossings, corners, bench, coverage, power, IR drop, exceptions, constraints, SDC, macros, gate-level simulation, routing, RTL, mutants, goals and drc pass, and LVS and parasitics fail only their 'tool:' rows. Levels failed in that run and power counted the tiles at nothing, because the tile's own sign-off folder was missing from that build folder; run again with it in place, both pass and power reads 262.68 mW (run record "Top level: slow-corner balancing, port and scissor roots").
-- Both rails meet the static drop limit on top-d04 and top-d07 (VDD 1.13%, VSS 1.12%): the rows that ran just outside an SRAM grid's halo without a via to M5 are cut.
+- Both rails meet the static drop limit on top-d04, top-d07 and top-d11 (VDD 1.13%, VSS 1.12%): the rows that ran just outside an SRAM grid's halo without a via to M5 are cut.
 - Setup is repaired with one corner loaded a session, in four passes, and a scan input that misses hold on a shared net gets a buffer of its own first; the repair sessions estimate the clock wires before reading the SDC, so that the port budgets reference the register that sign-off picks. Against top-d03, setup at SS went from -757 to -270 ps and hold at FF from -93 to -31 ps. Hold is repaired with one corner loaded a session (the tree step's two-corner session had chased a 514 ps hold miss that is 46 ps alone), and the register trees are delayed by stages of the east trunk's kind, so that they stand within 37 ps of each other at FF as well as at SS (run record "Top level: repair one corner a session, trunk-like root delays, denser grid").
 - The scan shift passes on all 20 chains of the routed top-d02 (412 s), top-d03 (372 s), top-d04 (446 s), top-d07 (380 s, `make tiler-scan`), top-d09 (392 s), top-d11 (390 s) and the top of `make signoff` (334 s).
 - The AXI root, the scissor capture root and the counter snapshot root are delayed in a session of their own with the slow corner alone (the tree step's two-corner session had read the `axi_clk` registers 117 ps early), and every register on a port path hangs on a west or east port tree of its own; at the slow-corner session the port registers stand within 30 ps of the mean (top-d06, top-d07), and top-d06's sign-off read 65 ps of port skew at SS against top-d04's 134 ps.
@@ -59,7 +59,7 @@ Closed:
 - Every step that shows a project check rejecting a bad input, in CI and in `make signoff`, passes only when the check prints its own failure verdict for that fault (`scripts/expect_reject.sh`); `make flat-timing` times both corners whatever the first gives, and its bad input (the slow model at FF) is rejected on 122 of 122 pin groups (top-d07).
 - `make four-state` runs the top RTL in Icarus with all registers unknown at start and finds no control output unknown after reset; it fails when one register's reset is removed.
 - `make tiler-well-taps` and `make tiler-abutting-nets` stand in for two sign-off items that the command can't judge on this design (below); both pass on top-d02, top-d03, top-d04, top-d07, top-d09 and top-d11 and fail on their bad inputs.
-- The top's hand-off views (LEF, Liberty at SS, TT and FF written one session a corner, netlist, SPEF, SDC, GDS, pin order) are written by `make tiler-views`, last for top-d04 in `build/views_top`.
+- The top's hand-off views (LEF, Liberty at SS, TT and FF written one session a corner, netlist, SPEF, SDC, GDS, pin order) are written by `make tiler-views`, last in `make signoff`'s run from `03efa6d` (120 s).
 
 Open:
 
