@@ -1,5 +1,5 @@
-Lane tile: timing models against flat timing (tile-ft01, tile-ft02)
-===================================================================
+Lane tile: timing models against flat timing (tile-ft01 to tile-ft03)
+=====================================================================
 
 The top is signed off on the lane tile's Liberty models, one for each
 corner. Flat timing of top-d11 read them optimistic by up to +60.4 ps of
@@ -250,13 +250,187 @@ byte for byte those written before, and so are the mean latencies at SS and
 FF (170.1 and 117.8 ps). Both targets are steps of ``make signoff``, after
 the top's flat timing.
 
+Flat timing on top-e01 (tile-ft03)
+----------------------------------
+
+Timed by hand on the routed top-e01 with the slow and fast views that the
+main build's ``make tile-views`` wrote with the current script, the models
+missed flat timing at SS on the hold of the 14
+``scan_in`` and 14 ``scan_out`` groups, by +15.4 to +15.9 ps, and passed
+every other group at SS and FF. The fault was in the flat reference, not
+in the models, and ``scripts/flat_timing.tcl`` was changed.
+``flow/scripts/write_views.tcl`` was not changed, and the views are those
+that the main build already holds.
+
+Cause
+~~~~~
+
+Tiles that abut meet pin to pin, so the top's SPEF holds no net between
+them. The stitch of the flat session joins the tile's port wires only to
+nets that the top's SPEF has, and OpenSTA drops a tile's own part of a
+net that it reads through ``read_spef -path``. Each of the 8,260 nets
+between abutting tiles was therefore timed with pin capacitance alone,
+and the session reported them as 8,260 partially annotated drivers. The
+models carry the same wires in their pin capacitance and arcs, as does the
+three-tile harness, whose SPEF writes a net of zero length between tiles.
+Every path from one tile to the next was too fast in the flat view, by
+about 12 ps at SS, which took the job, result and control groups between
+tiles to +4 to +6.5 ps and the scan groups over the limit.
+
+The worst group is the hold of ``g_row[1].g_col[5]`` ``scan_out`` into
+``g_row[1].g_col[6]``. The path starts at the lockup latch
+``scan_lockup_0`` (``DLLx3_ASAP7_75t_SL``), which opens on the falling
+edge at 471.5 ps, and ends at the ``SI`` pin of ``u_west/job_q[63]``
+(``SDFHx1_ASAP7_75t_L``) on the rising edge at 0, through
+``scan_out_buffer_0`` and the hold buffer ``hold7149`` of the next tile.
+The flat path before and after the change:
+
+.. code-block:: text
+
+   before  4    0.37    8.07   15.94 1079.34 ^ g_row[1].g_col[5].u_lane_tile/scan_out_buffer_0/Y (BUFx3_ASAP7_75t_SL)
+                        8.07    0.00 1079.34 ^ g_row[1].g_col[6].u_lane_tile/hold7149/A (BUFx2_ASAP7_75t_R)
+           1    3.37   31.15   30.29 1109.62 ^ g_row[1].g_col[6].u_lane_tile/hold7149/Y (BUFx2_ASAP7_75t_R)
+   after   1    4.12   20.48   20.83 1084.23 ^ g_row[1].g_col[5].u_lane_tile/scan_out_buffer_0/Y (BUFx3_ASAP7_75t_SL)
+                       22.03    2.81 1087.04 ^ g_row[1].g_col[6].u_lane_tile/hold7149/A (BUFx2_ASAP7_75t_R)
+           1    3.37   31.25   35.02 1122.06 ^ g_row[1].g_col[6].u_lane_tile/hold7149/Y (BUFx2_ASAP7_75t_R)
+
+The difference on this path, model less flat, from path reports of both
+views at SS (exploratory sessions with the same inputs as the comparison):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - Flat reference: port buffer loaded by 0.37 fF instead of 4.12 fF (the receiving tile's 3.5 fF port wire and its pin)
+     - +4.9
+   * - Flat reference: the receiving tile's port wire, 0 instead of 2.8 ps
+     - +2.8
+   * - Flat reference: hold buffer driven by an 8.1 ps edge instead of 22.0 ps
+     - +4.7
+   * - Launching tile's clock: the top's last tree buffer drives the model pin's lumped 13.6 fF 0.9 ps later than the tile's clock wire
+     - +0.9
+   * - Launching tile from that buffer to its port: model 13.9 ps of wire and 234.1 ps on the early arc, flat 245.6 ps
+     - +2.4
+   * - Capturing tile's clock: 414.4 ps at the model pin, 417.1 ps flat at the tile's first buffer
+     - +2.7
+   * - Capturing tile's hold check from its clock pin: model 141.2 ps, flat 138.7 ps (clock latency 184.5 ps, hold -6.4 ps, input path 39.4 ps)
+     - -2.5
+   * - Total (flat hold slack 553.3 ps, model 569.2 ps)
+     - +15.9
+
+The terms that the models were suspected of are small:
+
+- Clock arrival. The latch's early clock arrival is 170.2 ps behind its
+  tile's first clock buffer and the capturing register's late arrival
+  184.5 ps, against the mean latency of 170.1 ps. Each arc and check carries
+  its own register's latency, so the mean does not enter the slack.
+- Clock pin transition. The launching pin falls in 56.4 ps and the
+  capturing pin rises in 65.4 ps (60.9 and 74.4 ps at the tiles' first
+  buffers). Timed alone at SS without derates, the latch's clock moves by
+  11.7 ps from a 5 ps to a 56.4 ps edge, and the table's mean fall shift
+  by 11.2 ps, so the table is 0.5 ps early.
+- Derates. Both views take 0.95 on every early delay. The twin is written
+  without derates and derated at the top (246.4 ps at 56.4 ps and 4.26 fF,
+  234.1 ps derated).
+- Early against late. The hold launches on the early twin. The late arc
+  would read 11.5 ps later at the same point, before the derate.
+- Shift mode. The comparison reads the functional constraints, in which
+  ``scan_en_in`` is held at 0 on every tile. The scan flops' ``SI`` checks
+  stay timed, half a period after the latch opens, so the slack is about
+  550 ps. The shift mode constraints were not timed flat.
+
+Fix
+~~~
+
+After the stitch of the nets that the top's SPEF has, the flat session
+finds every net between tile pins that it did not stitch and that has one
+driving tile and at least one load. It writes each as a net of the top with
+a resistor of 0.001 from the driver to each load, and stitches and reads
+them as it does the others. On top-e01 that is 8,260 nets. The 606 tile
+outputs that the top leaves open are left as they are, and no other net
+was found. The harness has no such
+net, since its SPEF holds every net between tiles, and stitches none.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Model less flat on top-e01 in ps, over the worst path of every pin group,
+with the same slow and fast models in both runs. "Before" is the flat reference of the main
+build's ``make flat-timing``, "after" the flat session with this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - setup, all groups
+     - -5.8 to +1.9
+     - -5.8 to +1.9
+     - -1.1 to +2.0
+     - +0.3 to +2.0
+   * - hold, scan groups
+     - +0.5 to +15.9
+     - +0.5 to +3.5
+     - +0.4 to +9.8
+     - +0.4 to +2.5
+   * - hold, job, result and control groups
+     - +0.8 to +6.5
+     - +0.8 to +2.7
+     - +0.5 to +3.9
+     - +0.5 to +1.8
+   * - groups over 10 ps (of 122)
+     - 28
+     - 0
+     - 0
+     - 0
+
+The model sessions reported:
+
+.. code-block:: text
+
+   SS: Flat timing: model less flat, largest: setup -5.8 ps at g_row[0].g_col[0].u_lane_tile job_in, hold +3.5 ps at g_row[1].g_col[6].u_lane_tile scan_out (77 s)
+   SS: Flat timing: PASS, 122 pin groups within 10.0 ps, 6 untimed in both (77 s)
+   FF: Flat timing: model less flat, largest: setup +2.0 ps at g_row[0].g_col[7].u_lane_tile scan_out, hold +2.5 ps at g_row[0].g_col[0].u_lane_tile scan_out (53 s)
+   FF: Flat timing: PASS, 122 pin groups within 10.0 ps, 6 untimed in both (53 s)
+
+With the new FF reference, the slow model timed at FF (as in
+``make flat-timing-bad``) was rejected, and ``scripts/expect_reject.sh``
+passed it on the comparison's own verdict:
+
+.. code-block:: text
+
+   Flat timing: FAIL, 122 of 122 pin groups differ by more than 10.0 ps or are timed in one view only, 6 untimed in both (56 s)
+   expect_reject: PASS, the check rejected the bad input (status 1)
+
+``scripts/tile_flat_timing.sh`` on the same tile and views still passed
+at both corners, with the figures of tile-ft02 (SS setup +1.3 and hold
++3.0 ps, FF +1.2 and +2.2 ps), and its sessions stitched no net between
+abutting tiles:
+
+.. code-block:: text
+
+   Flat timing: 0 nets between abutting tiles stitched, 0 open tile outputs and 0 other nets without top parasitics left as they are (34 s)
+   Tile flat timing: PASS at SS FF (133 s)
+
+The figures on top-e01 come from the script before a last change to the
+wording of its stitch message and to the case of no net between abutting
+tiles, which the harness run above took. The flat sessions on top-e01 took
+13 minutes at SS and 17 minutes at FF
+on two and one threads. The inputs were copies of top-e01's routed netlist, sign-off's
+parasitics of top-e01 and of the tile, and the tile's sign-off netlist.
+
 Not run or not checked
 ----------------------
 
-- Flat timing of the real top (``make flat-timing``) was not run, because no
-  routed top existed during this work. The harness stands for the top's
-  abutting tiles and its edge registers, not for its wires, its hold
-  buffers or its clock tree, whose tile pin transitions were not measured.
+- ``make flat-timing`` was not run as a target on top-e01. Its sessions
+  were run by hand with the same script and inputs (tile-ft03).
+- The remaining +2.4 ps on the launching tile's arc was not broken down.
+  The models are written from the flow's own parasitics of the tile and
+  the flat view reads sign-off's, which was not compared.
 - The views of the top (``make tiler-views``) use the same script and were
   not written with it.
 - The tables' axes stop at 160 ps of clock or input transition, and a

@@ -113,6 +113,89 @@ if { $view eq "flat" } {
   exec python3 $project_root/scripts/stitch_spef.py --top $top_spef --tile $tile_spef \
     --out $boundary_spef >@ stdout 2>@ stderr
   read_spef $boundary_spef
+
+  # Join the tiles' wires on the nets between abutting tiles
+  # Where two tile pins meet without a wire of the top, the top's SPEF has no net, so the stitch
+  # above never sees it and both tiles' port wires would be dropped. Each such net is written
+  # with a resistor of 0.001 in the top's unit from its driving pin to each load pin, and stitched
+  # the same way.
+  set stitched {}
+  foreach line [split [exec grep {^\*D_NET} $boundary_spef] \n] {
+    dict set stitched [string map {\\ {}} [lindex $line 1]] 1
+  }
+  set abutting {}
+  set open_nets 0
+  set other_nets 0
+  foreach pin [get_pins -of_objects $tiles] {
+    set net [$pin net]
+    if { $net eq "" || [dict exists $stitched [get_full_name $net]] || [dict exists $abutting [get_full_name $net]] } {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    set foreign 0
+    foreach net_pin [get_pins -of_objects $net] {
+      if { [get_property [$net_pin instance] ref_name] ne "lane_tile" } {
+        set foreign 1
+      } elseif { [get_property $net_pin direction] eq "output" } {
+        lappend drivers $net_pin
+      } else {
+        lappend loads $net_pin
+      }
+    }
+    if { $foreign || [llength $drivers] != 1 || [llength $loads] == 0 } {
+      if { !$foreign && [llength $drivers] == 1 } {
+        incr open_nets
+      } else {
+        incr other_nets
+      }
+      dict set abutting [get_full_name $net] {}
+      continue
+    }
+    dict set abutting [get_full_name $net] [list [lindex $drivers 0] $loads]
+  }
+  proc spef_name { name } {
+    return [string map {[ \\[ ] \\] . \\.} $name]
+  }
+  proc spef_pin { pin } {
+    set tile [get_full_name [$pin instance]]
+    return "[spef_name $tile]:[spef_name [string range [get_full_name $pin] [string length $tile/] end]]"
+  }
+  set abutting_spef $out_dir/${corner}_abutting.spef
+  set channel [open $abutting_spef w]
+  set top_channel [open $top_spef]
+  while { [gets $top_channel line] >= 0 && ![string match {\*NAME_MAP*} $line] && ![string match {\*D_NET*} $line] } {
+    puts $channel $line
+  }
+  close $top_channel
+  set written 0
+  dict for {name ends} $abutting {
+    if { [llength $ends] == 0 } {
+      continue
+    }
+    lassign $ends driver loads
+    puts $channel "\n*D_NET [spef_name $name] 0\n*CONN"
+    puts $channel "*I [spef_pin $driver] O *D lane_tile"
+    foreach load $loads {
+      puts $channel "*I [spef_pin $load] I *D lane_tile"
+    }
+    puts $channel "*CAP\n*RES"
+    set index 0
+    foreach load $loads {
+      puts $channel "[incr index] [spef_pin $driver] [spef_pin $load] 0.001"
+    }
+    puts $channel "*END"
+    incr written
+  }
+  close $channel
+  if { $written > 0 } {
+    set abutting_stitched $out_dir/${corner}_abutting_stitched.spef
+    exec python3 $project_root/scripts/stitch_spef.py --top $abutting_spef --tile $tile_spef \
+      --out $abutting_stitched >@ stdout 2>@ stderr
+    read_spef $abutting_stitched
+  }
+  say "$written nets between abutting tiles stitched, $open_nets open tile outputs and $other_nets\
+    other nets without top parasitics left as they are"
 }
 sta::redirect_string_begin
 report_parasitic_annotation
