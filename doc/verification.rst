@@ -161,13 +161,43 @@ so that the fetch falls in a read slot and two so that it does not::
 The read slots are found from the ports, as the first cycle of ``in_ready``
 after the last core reset.
 
+Write buffers and lane queues
+-----------------------------
+
+Two states inside the block can't be reached from the ports, and the bench
+can't see them, so a probe watches them instead. You run it with::
+
+    tests/bench_probe.sh
+
+It builds the bench under ``tb/occupancy_probe.sv``, which reads the reorder
+write buffers and the lane queues by hierarchical reference, and runs every
+run of ``design.json``. The sign-off bench may not reach inside the design, so
+the probe is a build of its own. A run fails when a row of the reorder holds
+more than two parked records or a record in entry 3, or when a lane in columns
+0 to 2 holds two records. The probe arms after 16 cycles of core reset, as the
+RTL checks do, and ends each run with its peaks, for example from
+``+test=workload``::
+
+    occupancy_probe: parked records, peak row 0 1 and row 1 1; cycles with two parked, row 0 0 and row 1 0; cycles with entry 2 in use, row 0 0 and row 1 0
+    occupancy_probe: lane queue pops with two records held: row 1 column 7 1
+
+Both limits are proved in the run record "Bench and mutants", and both proofs
+need p, the number of partial children of a job, to be at most 12.
+``tests/partial_bound.py`` shows that bound for any edge equations. A child's
+class depends only on which of the 25 corners of the 4x4 child grid each edge
+leaves at or above zero, so the script lists every set of corners that one
+half-plane can cut out and tries every triple of them.
+
 Checks shown failing
 --------------------
 
 ``tests/bench_fault.sh`` builds the bench on a copy of the RTL, with one
 deliberate fault put in where asked, and fails unless the run ends in
 ``BENCH PASS``. CI runs it twice through ``scripts/expect_reject.sh``, and
-each step passes only on the check's own error line.
+each step passes only on the check's own error line. The probe's bad input
+is ``+probe_force_states``, which forces three parked records into row 1 and
+two records into the queue of row 1, column 2 for one cycle, and the bound's
+is a limit of 11.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +213,45 @@ each step passes only on the check's own error line.
      - no fault, ``+test=core_reset +verilator+rand+reset+2
        +core_reset_cycles=25``
      - ``core reset low for 25 cycles of its clock, below the minimum of 26``
+   * - ``bench-probe-buffer-rejects``
+     - ``tests/bench_probe.sh +test=directed +probe_force_states``
+     - ``occupancy_probe: FAIL, cycle ...: row 1 write buffer holds 3 records``
+   * - ``bench-probe-queue-rejects``
+     - the same run
+     - ``occupancy_probe: FAIL, cycle ...: lane queue of row 1, column 2 holds
+       two records``
+   * - ``partial-bound-rejects``
+     - ``tests/partial_bound.py --limit 11``
+     - ``partial_bound: FAIL, 12 partial children exceed the limit of 11``
 
-Each build takes about six minutes on one thread.
+Each build takes about six minutes on one thread. The two probe steps reuse
+the build of ``bench-probe``.
 
 What the bench does not show
 ----------------------------
 
 The bench sees only the ports, so some states inside the block are argued
-rather than reached. The surviving mutants and the reason for each are in the
-run record "Bench and mutants". Gate-level simulation is run by the sign-off
-command's ``gatesim`` check and is not part of the runs above.
+rather than reached. Six mutants of the top level survive the bench. The run
+record "Bench and mutants" gives the argument for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no run catches it
+   * - 7
+     - Bits 11 to 0 of the job word's edge value reach no port.
+   * - 13
+     - Only idle reads of tag bank 0 change.
+   * - 90
+     - Entry 3 of a write buffer is never used, because a row never holds
+       more than two parked records.
+   * - 98
+     - A lane in columns 0 to 2 never holds two records.
+   * - 101
+     - ``prims_finished`` never reaches 3.
+   * - 109
+     - Only ``out_data`` changes, in a cycle where ``out_valid`` is low.
+
+Gate-level simulation is run by the sign-off command's ``gatesim`` check and
+is not part of the runs above.

@@ -284,3 +284,141 @@ one pop with two records queued (row 1, column 7, in the workload run).
 Not run: gate-level simulation. The two bad inputs that CI gives the new
 checks (verification guide, section "Checks shown failing") were run once by
 hand with ``scripts/expect_reject.sh``.
+
+``bench-05`` settled survivors 90 and 98 on commit ``ad96823`` (RTL
+unchanged). Each needs a state that no traffic at the ports reaches, so no
+directed run was written for either, and both stay survivors. The arguments
+below replace the ones under bench-04, and a probe outside the sign-off bench
+shows in all twelve runs that neither state occurs.
+
+Both arguments count cycles at one place on a row's result chain. Job words
+and result words cross every tile edge in step, so the record of job j is
+ready to enter the chain in cycle I + m there, plus a constant that is the
+same for every lane, where I is the cycle in which the dispatcher issued the
+job and m = max(p, 1). Four facts bound the traffic:
+
+* p is at most 12 for any edge equations. ``tests/partial_bound.py`` proves
+  it by enumeration. A child's class depends only on which of the 25 corners
+  of the 4x4 child grid each edge leaves at or above zero. The script lists
+  the 402 corner sets that one closed half-plane can cut out, tries every
+  triple of their 306 child classifications, and finds at most 12 partial
+  children. 2000 random edge triples give the same count as the reference
+  model. The interface specification (section "Reservation bound") still
+  quotes the bound as a search result.
+* A row takes a job at most every second cycle, and the jobs of one bank
+  (sequence number mod 4) are issued at least 4 cycles apart.
+* Every lane takes every eighth job of its row (bench-04), so two records of
+  one lane are ready at least 16 + 1 - 12 = 5 cycles apart.
+* The chain never lets a slot pass a lane empty while that lane holds a ready
+  record. In a run of busy slots at any place that began in cycle T, every
+  record in it was therefore ready in cycle T or later.
+
+Survivor 98 needs lane row 1, column 2 to hold two records. Its first record
+must then wait at least 5 cycles, and every slot of those cycles carries a
+record of column 0 or 1, so the chain west of column 2 is busy for some N of
+at least 5 cycles with N records ready inside that period. Each of the two
+lanes has at most floor((N - 1) / 5) + 1 records ready in N cycles, and twice
+that is less than N for every N of 5 or more. The same holds for columns 0 to
+2 of both rows. This argument needs only p of 14 or less.
+
+Survivor 90 needs a record in entry 3 of row 1's write buffer, and entry 3 is
+taken only when entries 0 to 2 are full. Let B be the parked records of one
+row that target bank k. In a cycle in which the drain doesn't read bank k,
+one bank-k record is written if any waits or lands. B therefore rises only in
+a cycle that reads bank k while a bank-k record lands, and falls in a cycle
+that doesn't read bank k while none lands. Reads of one bank are at least 4
+cycles apart, so for B to climb from 0 in cycle t to 3 in cycle t + D, with
+D of 8 or more, bank-k records must land in at least D - floor(D / 4) + 3 of
+those cycles. The east end of a row is busy for at most 12 cycles in a row,
+because N busy cycles need N records ready in them and at most
+floor(N / 2) + 6 are. Every one of those records was ready in cycle t - 11 or
+later, and at most floor((D + 22) / 4) + 1 bank-k records are, which is fewer
+for every D of 8 or more. B is therefore at most 2. The number of parked
+records of a row rises only in a cycle that reads the bank that every parked
+record and the landing record target, so it can't exceed 2 either, and entry
+3 is never used. This argument needs p of 12 or less.
+
+``tests/bench_probe.sh`` builds the bench under ``tb/occupancy_probe.sv``,
+which reads ``buffer_valid`` of both rows and ``entry_valid`` and ``pop`` of
+every lane queue by hierarchical reference, and runs all twelve runs of
+``design.json``. The sign-off bench may not reach inside the design, so the
+probe can't be one of its runs. A run fails when a row holds three parked
+records or any in entry 3, or when a lane in columns 0 to 2 holds two records.
+All twelve passed with the same peaks::
+
+    occupancy_probe: parked records, peak row 0 1 and row 1 1; cycles with two parked, row 0 0 and row 1 0; cycles with entry 2 in use, row 0 0 and row 1 0
+    occupancy_probe: lane queue pops with two records held: none
+
+except that ``+test=workload`` reported ``row 1 column 7 1``, the pop that the
+probe of bench-04 saw. The bench's traffic therefore stays below both bounds,
+and the bound of two parked records was not reached by any run.
+
+The bad inputs were run once by hand, and ``scripts/ci.sh`` now runs them as
+``bench-probe-buffer-rejects``, ``bench-probe-queue-rejects`` and
+``partial-bound-rejects``::
+
+    $ scripts/expect_reject.sh '^occupancy_probe: FAIL, cycle [0-9]+: row 1 write buffer holds 3 records' \
+        tests/bench_probe.sh +test=directed +probe_force_states
+    occupancy_probe: forcing three parked records in row 1 and two queued records in row 1, column 2 at cycle 1562
+    occupancy_probe: FAIL, cycle 1562: row 1 write buffer holds 3 records (valid 0111), the bound is 2 and entry 3 stays empty
+    occupancy_probe: FAIL, cycle 1562: lane queue of row 1, column 2 holds two records
+    expect_reject: PASS, the check rejected the bad input (status 1): occupancy_probe: FAIL, cycle 1562: row 1 write buffer holds 3 records (valid 0111), the bound is 2 and entry 3 stays empty
+
+    $ scripts/expect_reject.sh '^occupancy_probe: FAIL, cycle [0-9]+: lane queue of row 1, column 2 holds two records' \
+        tests/bench_probe.sh +test=directed +probe_force_states
+    expect_reject: PASS, the check rejected the bad input (status 1): occupancy_probe: FAIL, cycle 1562: lane queue of row 1, column 2 holds two records
+
+    $ scripts/expect_reject.sh '^partial_bound: FAIL, 12 partial children exceed the limit of 11' \
+        tests/partial_bound.py --limit 11
+    expect_reject: PASS, the check rejected the bad input (status 1): partial_bound: FAIL, 12 partial children exceed the limit of 11
+
+In the forced run the lane tile's latency check fired two cycles later and
+stopped the run.
+
+The sign-off run on the same commit, ``signoff run signoff/tiler.toml --only
+lock,design,bench,mutants,coverage --out build/so_func -j 3``, took 19
+minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  coverage     4 of 4 items passed, 309 s
+    PASS  bench        15 of 15 items passed, 310 s
+    PASS  mutants      2 of 2 items passed, 758 s
+            note: survivors were not tried for differences that no output uses: the design is too large
+    figures: bench_cycles=9264 bench_records_per_kcycle=999.4
+    SIGNOFF PARTIAL tiler (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+The mutant check caught 28 of 30 over all modules and 16 of 20 in control
+logic, with the same six survivors. Lines and branches stayed at 713 of 713
+and 289 of 289.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bench-04
+     - bench-05
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - Probe runs passed
+     - not run
+     - 12 of 12
+   * - Mutants, all
+     - 28 of 30
+     - 28 of 30
+   * - Mutants, control
+     - 16 of 20
+     - 16 of 20
+   * - Survivors
+     - 7, 13, 90, 98, 101, 109
+     - 7, 13, 90, 98, 101, 109
+   * - Survivors without a proof that no port shows them
+     - 90, and 98 rested on a searched bound of p
+     - none
+
+Not run: gate-level simulation, and the mutated netlists of 90 and 98 under
+the probe. The probe checks the RTL only, and only after the first core
+reset. The two arguments rest on the lane timing and the strict rotation as
+the RTL has them today. A change to either, or to the reservation, must
+repeat them.
