@@ -71,6 +71,14 @@ scripts/expect_reject.sh '^BENCH ERROR: .*core reset low for 25 cycles of its cl
   tests/bench_fault.sh none +test=core_reset +verilator+rand+reset+2 +core_reset_cycles=25 \
   > build/ci/bench-short-reset-rejects.log 2>&1 &
 short_reset=$!
+echo "ci: start bench-probe"
+tests/bench_probe.sh > build/ci/bench-probe.log 2>&1 &
+probe=$!
+
+# Bound the partial children of any job
+check partial-bound tests/partial_bound.py
+check partial-bound-rejects scripts/expect_reject.sh '^partial_bound: FAIL, 12 partial children exceed the limit of 11' \
+  tests/partial_bound.py --limit 11
 
 # Take the lane tile through placement and hold it to the floorplan
 check tile-place make tile-place
@@ -101,6 +109,16 @@ wait "$full_store"
 record bench-full-store-rejects $? $((SECONDS - start))
 wait "$short_reset"
 record bench-short-reset-rejects $? $((SECONDS - start))
+wait "$probe"
+record bench-probe $? $((SECONDS - start))
+
+# Force the probe's states on the build that bench-probe made
+check bench-probe-buffer-rejects scripts/expect_reject.sh \
+  '^occupancy_probe: FAIL, cycle [0-9]+: row 1 write buffer holds 3 records' \
+  tests/bench_probe.sh +test=directed +probe_force_states
+check bench-probe-queue-rejects scripts/expect_reject.sh \
+  '^occupancy_probe: FAIL, cycle [0-9]+: lane queue of row 1, column 2 holds two records' \
+  tests/bench_probe.sh +test=directed +probe_force_states
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
