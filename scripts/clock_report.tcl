@@ -114,15 +114,17 @@ if { $spef_file ne "" } {
   set parasitics "global route's estimate"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  if { [info exists ::env(CLOCK_WIRE_RES)] && [info exists ::env(CLOCK_WIRE_CAP)] } {
-    set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  if { [info exists ::env(CLOCK_WIRE_RES)] && [info exists ::env(CLOCK_WIRE_RES_V)] } {
+    set_wire_rc -clock -h_resistance $::env(CLOCK_WIRE_RES) -h_capacitance $::env(CLOCK_WIRE_CAP) \
+      -v_resistance $::env(CLOCK_WIRE_RES_V) -v_capacitance $::env(CLOCK_WIRE_CAP_V)
   } elseif { [info exists ::env(CLOCK_WIRE_LAYER)] } {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   }
   estimate_parasitics -placement
   set parasitics "placement estimate"
-  if { [info exists ::env(CLOCK_WIRE_RES)] && [info exists ::env(CLOCK_WIRE_CAP)] } {
-    append parasitics ", clock wires at $::env(CLOCK_WIRE_RES) kohm and $::env(CLOCK_WIRE_CAP) fF per um"
+  if { [info exists ::env(CLOCK_WIRE_RES)] && [info exists ::env(CLOCK_WIRE_RES_V)] } {
+    append parasitics [format ", clock wires at %s and %s kohm, %s and %s fF per um (horizontal, vertical)" \
+      $::env(CLOCK_WIRE_RES) $::env(CLOCK_WIRE_RES_V) $::env(CLOCK_WIRE_CAP) $::env(CLOCK_WIRE_CAP_V)]
   } elseif { [info exists ::env(CLOCK_WIRE_LAYER)] } {
     append parasitics ", clock wires on $::env(CLOCK_WIRE_LAYER)"
   }

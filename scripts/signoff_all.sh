@@ -4,14 +4,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+tile_jobs=${TILE_SIGNOFF_JOBS:-4}
 cores=${NUM_CORES:-8}
-passed=0
-failed=0
-failures=()
 mkdir -p build/signoff_all
+results=build/signoff_all/results.txt
+: > "$results"
 start_all=$SECONDS
 
-# Run one step, log it, and count its outcome
+# Run one step, log it, and record its outcome
 step() {
   local name=$1
   shift
@@ -21,11 +21,10 @@ step() {
   local status=$?
   local seconds=$((SECONDS - start))
   if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$results"
     echo "signoff_all: pass $name ($seconds s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$results"
     echo "signoff_all: FAIL $name ($seconds s), last lines of build/signoff_all/$name.log:"
     tail -n 15 "build/signoff_all/$name.log"
   fi
@@ -36,7 +35,7 @@ step() {
 signoff_level() {
   local log
   log=$(mktemp)
-  signoff run "signoff/$1.toml" -j "$jobs" 2>&1 | tee "$log"
+  signoff run "signoff/$1.toml" -j "$2" 2>&1 | tee "$log"
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
   rm -f "$log"
@@ -51,6 +50,9 @@ signoff_level() {
 # Build the lane tile to GDS and its views
 step tile-final make tile-final NUM_CORES="$cores"
 step tile-views make tile-views NUM_CORES="$cores"
+
+# Check the tile and sign it off beside the top's build, which needs only the tile's views
+tile_checks() {
 step tile-lef-check make tile-lef-check
 step tile-lef-check-rejects scripts/expect_reject.sh '^FAIL  pins: 1 missing from the LEF: res_out\[7\]$' make tile-lef-check-bad
 step tile-gds-check make tile-gds-check
@@ -62,15 +64,27 @@ step tile-netlist-check-rejects scripts/expect_reject.sh '^FAIL  parasitics no_n
 step tile-model-check make tile-model-check NUM_CORES="$cores"
 step tile-model-check-rejects scripts/expect_reject.sh '^FAIL  res_out: no path in the model$' \
   make tile-model-check-bad
-step tile-signoff signoff_level lane_tile
+step tile-signoff signoff_level lane_tile "$tile_jobs"
 step tile-scan make tile-scan
 step tile-scan-rejects scripts/expect_reject.sh '^scan_check: chain 3: FAIL' make tile-scan-bad
 step tile-clock-report make tile-clock-report
 step tile-clock-report-rejects scripts/expect_reject.sh '^Clock report: FAIL, [0-9]+ of [0-9]+ targets missed' make tile-clock-report-bad
+step tile-flat-timing make tile-flat-timing
+step tile-flat-timing-rejects scripts/expect_reject.sh '^Flat timing: FAIL, [0-9]+ of [0-9]+ pin groups differ' \
+  make tile-flat-timing-bad
+step four-state make four-state
+step four-state-rejects scripts/expect_reject.sh '^four_state: FAIL, [0-9]+ errors shown' make four-state-bad
+}
+tile_checks &
+tile_group=$!
 
 # Build the top on the tile's views
 step top-final make tiler-final NUM_CORES="$cores"
 step top-views make tiler-views NUM_CORES="$cores"
+
+# Sign the top off beside its own checks
+step top-signoff signoff_level tiler "$jobs" &
+top_signoff=$!
 step top-lef-check make tiler-lef-check
 step top-lef-check-rejects scripts/expect_reject.sh '^FAIL  pins: 1 missing from the LEF: out_data\[7\]$' make tiler-lef-check-bad
 step top-gds-check make tiler-gds-check
@@ -82,7 +96,7 @@ step top-netlist-check-rejects scripts/expect_reject.sh '^FAIL  parasitics no_ne
 step top-model-check make tiler-model-check NUM_CORES="$cores"
 step top-model-check-rejects scripts/expect_reject.sh '^FAIL  out_data: no path in the model$' \
   make tiler-model-check-bad
-step top-signoff signoff_level tiler
+
 step top-scan make tiler-scan
 step top-scan-rejects scripts/expect_reject.sh '^scan_check: chain 17: FAIL' make tiler-scan-bad
 step top-clock-report make tiler-clock-report
@@ -91,14 +105,15 @@ step top-well-taps make tiler-well-taps
 step top-well-taps-rejects scripts/expect_reject.sh '^Well taps: FAIL$' make tiler-well-taps-bad
 step top-abutting-nets make tiler-abutting-nets
 step top-abutting-nets-rejects scripts/expect_reject.sh '^Abutting nets: FAIL$' make tiler-abutting-nets-bad
+
+wait "$tile_group" "$top_signoff"
+
+# Time the top flat on both levels' sign-off netlists and parasitics
 step flat-timing make flat-timing
 step flat-timing-rejects scripts/expect_reject.sh '^Flat timing: FAIL, [0-9]+ of [0-9]+ pin groups differ' make flat-timing-bad
-step tile-flat-timing make tile-flat-timing
-step tile-flat-timing-rejects scripts/expect_reject.sh '^Flat timing: FAIL, [0-9]+ of [0-9]+ pin groups differ' \
-  make tile-flat-timing-bad
-step four-state make four-state
-step four-state-rejects scripts/expect_reject.sh '^four_state: FAIL, [0-9]+ errors shown' make four-state-bad
 
-echo "signoff_all: failed steps: ${failures[*]:-none}"
-echo "signoff_all: $passed passed, $failed failed in $(( (SECONDS - start_all) / 60 )) minutes"
-[ "$failed" -eq 0 ]
+failures=$(grep -c '^FAIL ' "$results")
+passes=$(grep -c '^pass ' "$results")
+echo "signoff_all: failed steps: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
+echo "signoff_all: $passes passed, $failures failed in $(( (SECONDS - start_all) / 60 )) minutes"
+[ "$failures" -eq 0 ]

@@ -11,12 +11,16 @@ export TILE_TREE_BUFFER = BUFx16f_ASAP7_75t_L
 # and 0.105 fF per um) took 0.44 ps/um at 100 um on M4's 20.3 ohm, and on M6 0.37 ps/um at
 # 100 um, 0.33 at 150 and 0.32 at 200, with a slew of 79 ps at 200 um (exploratory).
 export TILE_TREE_SPACING = 180
-# Clock wire estimate, per um: M6 with double spacing, where the scripted tree and the tree
-# builder's inner nets route (CLOCK_ROUTING_LAYERS). The capacitance is that of a double-spaced
-# tree wire routed on M4 (top-d09's spine: 10 to 11 fF per 100 um) and of a lone M6 wire in the
-# flow's extraction (0.095 fF per um).
-export CLOCK_WIRE_RES = 0.0119
-export CLOCK_WIRE_CAP = 0.105
+# Clock wire estimate, per um, horizontal and vertical
+# Taken from top-e01's routed tree in the flow's extraction: its horizontal stages ran on M6 at
+# 12.8 to 14.3 ohm and 0.108 to 0.127 fF per um with vias and coupling, its vertical runs on M5
+# at 19.7 to 21.0 ohm and 0.099 to 0.121 fF. The single M6 figure used before (11.9 ohm, 0.105
+# fF) put the east strip's roots, whose delay stages run up and down the strip, about 100 ps
+# early, and the upper tile row's west-end rise 11 to 14 ps early.
+export CLOCK_WIRE_RES   = 0.0135
+export CLOCK_WIRE_CAP   = 0.115
+export CLOCK_WIRE_RES_V = 0.0200
+export CLOCK_WIRE_CAP_V = 0.110
 # Layers of every clock net that drives no register pin
 export CLOCK_ROUTING_LAYERS = M6-M7
 # Roots along the east strip, one for each band of its registers
@@ -33,12 +37,17 @@ export ROW_MATCH_CELLS  = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_7
 export BOUNDARY_OFFSET_PS = 25
 export CTS_BUF_LIST     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_R
-# One delay buffer ahead of a root adds 28 to 37 ps at SS (tree step, exploratory)
-export REGISTER_DELAY_STEP_PS = 35
+# One delay buffer ahead of a root adds 28 to 37 ps at SS with the single wire estimate, and
+# about 43 ps with the estimate by direction (clock_east_landing_root_0, top-e02 trials)
+export REGISTER_DELAY_STEP_PS = 43
 # The tile pins' latency at SS that the tile root is delayed to at most, 10 ps inside 395 ps
 export TILE_PIN_TARGET_PS = 385
-# A stage of the trunk's kind ahead of a register root, at SS (the chain above: 60 ps at 180 um)
-export REGISTER_STAGE_PS = 60
+# A stage of the trunk's kind ahead of a register root, at SS, with the wire to the stage and
+# back: 115 ps ahead of clock_east_port_root_0 (top-e02 trials)
+export REGISTER_STAGE_PS = 115
+# The same up or down the east strip, where the stage stands one spacing from its root: 154 ps
+# ahead of clock_east_root_1 and 115 to 137 ps ahead of the east port roots (top-e02 trials)
+export REGISTER_STRIP_STAGE_PS = 150
 # The west, east and AXI register trees and the tile flops are brought to one latency, the
 # latest of them, so that the many chain paths into the first tiles and out of the last ones need
 # no hold buffers and the port registers at both ends stand within sign-off's port skew. At

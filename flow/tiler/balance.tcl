@@ -15,12 +15,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Estimate the clock wires before reading the SDC, as hold_repair.tcl does
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -h_resistance $::env(CLOCK_WIRE_RES) -h_capacitance $::env(CLOCK_WIRE_CAP) \
+  -v_resistance $::env(CLOCK_WIRE_RES_V) -v_capacitance $::env(CLOCK_WIRE_CAP_V)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -clock -h_resistance $::env(CLOCK_WIRE_RES) -h_capacitance $::env(CLOCK_WIRE_CAP) \
+  -v_resistance $::env(CLOCK_WIRE_RES_V) -v_capacitance $::env(CLOCK_WIRE_CAP_V)
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_ROOT)/flow/tiler/clock_procs.tcl

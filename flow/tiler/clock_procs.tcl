@@ -81,18 +81,26 @@ proc delay_root { root_name added cell away } {
 # long as the last one, and at least REGISTER_STAGE_PS. Stages that were let run past the
 # target by up to half a stage left the tile flops and the AXI tree 21 ps late (top-d02), and
 # the east strip's roots 26 to 29 ps late (tree step, exploratory).
+# A root east of the tiles takes its first stage up or down the strip, which costs both the wire
+# to the stage and the wire back, about 150 ps at SS with the wire estimate by direction (top-e02
+# trials), so such a root is held to that figure before it takes a stage.
 proc delay_to { root_name target measure } {
   set step $::env(REGISTER_DELAY_STEP_PS)
   set added 0
   set stages 0
-  set stage_ps $::env(REGISTER_STAGE_PS)
+  set least $::env(REGISTER_STAGE_PS)
+  lassign [[[ord::get_db_block] findInst $root_name] getLocation] root_x
+  if { $root_x > [tiles_right] } {
+    set least $::env(REGISTER_STRIP_STAGE_PS)
+  }
+  set stage_ps $least
   set latency [eval $measure]
   while { $latency + $stage_ps <= $target } {
     delay_root $root_name [incr added] $::env(TILE_TREE_BUFFER) [expr { $stages % 2 == 0 }]
     incr stages
     set before $latency
     set latency [eval $measure]
-    set stage_ps [expr { max($latency - $before, $::env(REGISTER_STAGE_PS)) }]
+    set stage_ps [expr { max($latency - $before, $least) }]
   }
   set fine 0
   while { $latency < $target - $step / 2.0 } {

@@ -1,8 +1,9 @@
 # Shetland-TLR top clock tree structure
 
 source $::env(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
-# The top's clock wires are estimated as the routed spine of top-d09 gave them (back_end.mk)
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+# Estimate the clock wires by direction, as the routed tree gave them (back_end.mk)
+set_wire_rc -clock -h_resistance $::env(CLOCK_WIRE_RES) -h_capacitance $::env(CLOCK_WIRE_CAP) \
+  -v_resistance $::env(CLOCK_WIRE_RES_V) -v_capacitance $::env(CLOCK_WIRE_CAP_V)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster $::env(TILE_TREE_BUFFER)]
@@ -482,25 +483,38 @@ foreach entries $bands {
   incr band
 }
 
-# Hang each channel group on the strip net
+# Feed each channel group along its channel
 # Fed from the trunk stage nearest it, a middle-channel group stood about 170 ps early and would
 # have needed about four delay stages along the channel, which the upper row's tree and the pipes
-# already crowd. The strip net's last stage stands at about the middle channel's height, so the
-# net reaches such a group along the channel on M6.
+# already crowd. On the strip net, with the strip's twelve other roots, its roots stood 100 to
+# 150 ps below the strip net (top-e01, tree step) and set the latency that every other tree was
+# delayed to (608 ps with the wire estimate by direction). A feed of two trunk buffers, taking
+# the trunk's net a stage ahead of the strip net as the gated roots do, now runs from the strip
+# along the channel on M6, and the group's roots hang on its far end.
 # A channel group spreads about 190 um along the channel, and on one root it stood 40 ps after
 # every other tree (tree step, exploratory), so it is split along the channel.
+set feed_net [lindex $trunk_nets [expr { max(0, $east_stages - 1) }]]
 dict for {channel group} $channel_groups {
   set entries [lsort -real -index 1 [lmap iterm $group { list {*}[lreverse [pin_center $iterm]] $iterm }]]
   set parts [expr { min($::env(EAST_CHANNEL_ROOTS), [llength $entries]) }]
+  set pieces {}
   for { set part 0 } { $part < $parts } { incr part } {
     set first [expr { $part * [llength $entries] / $parts }]
     set last [expr { ($part + 1) * [llength $entries] / $parts - 1 }]
-    set piece [lrange $entries $first $last]
+    lappend pieces [lrange $entries $first $last]
+  }
+  lassign [centroid $entries] group_x group_y
+  set near [tree_buffer clock_east_channel_feed_${channel}_0 $east_x $group_y $feed_net]
+  set far [tree_buffer clock_east_channel_feed_${channel}_1 $group_x $group_y [output_net $near]]
+  set part 0
+  foreach piece $pieces {
     lassign [centroid $piece] x y
-    set root [tree_buffer clock_east_channel_root_${channel}_$part $x $y $strip_net]
+    set root [tree_buffer clock_east_channel_root_${channel}_$part $x $y [output_net $far]]
     lappend east_roots [list $root [lmap entry $piece { lindex $entry 2 }]]
     puts [format "Clock tree: %d east sinks in channel %d on a root at %.1f %.1f um" [llength $piece] $channel $x $y]
+    incr part
   }
+  puts [format "Clock tree: channel %d fed from %s through %.1f and %.1f um" $channel [$feed_net getName] $east_x $group_x]
 }
 dict for {row group} $landing_groups {
   set entries [lmap iterm $group { list {*}[lreverse [pin_center $iterm]] $iterm }]

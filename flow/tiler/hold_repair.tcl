@@ -17,8 +17,8 @@ if { $corner ni {slow fast} } {
   error "HOLD_CORNER must be slow or fast"
 }
 set pass $::env(HOLD_PASS)
-if { $pass ni {1 2} } {
-  error "HOLD_PASS must be 1 or 2"
+if { $pass ni {1 2 shift} } {
+  error "HOLD_PASS must be 1, 2 or shift"
 }
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
@@ -35,12 +35,35 @@ set_dont_use $::env(DONT_USE_CELLS)
 # values that they keep, and the signal wires are estimated again once the SDC has named the
 # clock nets.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -h_resistance $::env(CLOCK_WIRE_RES) -h_capacitance $::env(CLOCK_WIRE_CAP) \
+  -v_resistance $::env(CLOCK_WIRE_RES_V) -v_capacitance $::env(CLOCK_WIRE_CAP_V)
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
+# A shift pass reads the shift mode's constraints and repairs hold only
+# In the shift mode every port is timed against the clk registers' mean, and the AXI registers
+# shift on clk through their open clock gate at the AXI tree's latency, about 200 ps before that
+# mean, so their outputs missed output hold by up to 96 ps there (top-e01), which no functional
+# pass sees. The scan enable is held high as sign-off holds it, and the clock gates' own test
+# enables low, since OpenSTA passes no clock edge through a gate whose enable is held high.
+# Only the outputs are repaired here: with every endpoint open, this pass found 3,128 endpoints
+# and placed 8,463 buffers on the tree step's estimate of top-e01, against 39 outputs that
+# sign-off's shift mode reported missing hold.
+if { $pass eq "shift" } {
+  read_sdc $::env(PROJECT_ROOT)/constraints/tiler_shift.sdc
+  set_case_analysis 1 [get_ports $::env(SCAN_ENABLE_PORT)]
+  set_case_analysis 1 [get_pins */scan_en_in]
+  set_false_path -hold -to [all_registers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set_false_path -hold -to [get_pins [$inst getName]/*]
+    }
+  }
+} else {
+  read_sdc $::env(CONSTRAINTS_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -clock -h_resistance $::env(CLOCK_WIRE_RES) -h_capacitance $::env(CLOCK_WIRE_CAP) \
+  -v_resistance $::env(CLOCK_WIRE_RES_V) -v_capacitance $::env(CLOCK_WIRE_CAP_V)
 estimate_parasitics -placement
 
 # Hold the clock gates' test enables as sign-off does
@@ -131,16 +154,18 @@ proc isolate_scan_inputs { margin } {
 # the slew limit after routing, which the tree step's repair had passed.
 # The second slow pass repairs them again, since the fast pass's hold buffers, weak cells on
 # long wires, left 26 intake data pins over the slew limit at SS (top-d04, 0.579 ns at most).
-if { $corner eq "slow" } {
+if { $corner eq "slow" && $pass ne "shift" } {
   repair_design -slew_margin 15 -cap_margin 15 -verbose
   estimate_parasitics -placement
 }
 report_slacks
-if { $corner eq "slow" } {
+if { $corner eq "slow" && $pass ne "shift" } {
   repair_setup $pass
   report_slacks
 }
-isolate_scan_inputs $::env(HOLD_SLACK_MARGIN)
+if { $pass ne "shift" } {
+  isolate_scan_inputs $::env(HOLD_SLACK_MARGIN)
+}
 
 # Buffers are capped at a share of the instances; each miss left stands in sign-off's report.
 # At 10% the fast session stopped with 5,090 buffers and 66.9 ps left (top-d02), mostly scan

@@ -86,7 +86,8 @@ $(TILER_WORK)/place_dp.stamp: $(TILER_WORK)/place_gp.stamp
 # Clock tree, from the legal placement, then setup and hold repair at each corner alone
 # The tree step writes 4_1_cts.odb; setup and hold are repaired from it at the slow corner,
 # then hold at the fast one, then setup and hold at the slow one and hold at the fast one
-# again, each in a session with only that corner loaded, and the result is 4_cts.odb.
+# again, each in a session with only that corner loaded, then hold in the shift mode at the slow
+# and fast corners, and the result is 4_cts.odb.
 $(TILER_WORK)/cts.stamp: $(TILER_WORK)/place_dp.stamp $(TILER_WORK)/cts.sha256
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" clean_cts
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-3_place do-3_place.sdc do-cts
@@ -103,8 +104,14 @@ $(TILER_WORK)/cts.stamp: $(TILER_WORK)/place_dp.stamp $(TILER_WORK)/cts.sha256
 	  RUN_LOG_NAME_STEM=4_4_setup_slow HOLD_CORNER=slow HOLD_PASS=2 HOLD_SOURCE=4_3_hold_fast HOLD_TARGET=4_4_setup_slow
 	grep -q "^Hold repair: done" $(TILER_LOGS)/4_4_setup_slow.log
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/hold_repair.tcl \
-	  RUN_LOG_NAME_STEM=4_5_hold_fast HOLD_CORNER=fast HOLD_PASS=2 HOLD_SOURCE=4_4_setup_slow HOLD_TARGET=4_cts
+	  RUN_LOG_NAME_STEM=4_5_hold_fast HOLD_CORNER=fast HOLD_PASS=2 HOLD_SOURCE=4_4_setup_slow HOLD_TARGET=4_5_hold_fast
 	grep -q "^Hold repair: done" $(TILER_LOGS)/4_5_hold_fast.log
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/hold_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_6_shift_slow HOLD_CORNER=slow HOLD_PASS=shift HOLD_SOURCE=4_5_hold_fast HOLD_TARGET=4_6_shift_slow
+	grep -q "^Hold repair: done" $(TILER_LOGS)/4_6_shift_slow.log
+	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/hold_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_7_shift_fast HOLD_CORNER=fast HOLD_PASS=shift HOLD_SOURCE=4_6_shift_slow HOLD_TARGET=4_cts
+	grep -q "^Hold repair: done" $(TILER_LOGS)/4_7_shift_fast.log
 	@echo "$$(date -u +%FT%TZ) clock tree: $(TILER_RESULTS)/4_cts.odb" >> $(TILER_STATUS)
 	touch $@
 
@@ -306,8 +313,8 @@ tiler-clock-report:
 
 # The same figures before the detailed route: on the tree step's database with the flow's clock
 # wire estimate, and on the global route's database with its layer estimate
-TILER_CLOCK_WIRE = CLOCK_WIRE_RES=$(shell sed -n 's/^export CLOCK_WIRE_RES *= *//p' $(PROJECT_ROOT)/flow/tiler/back_end.mk) \
-  CLOCK_WIRE_CAP=$(shell sed -n 's/^export CLOCK_WIRE_CAP *= *//p' $(PROJECT_ROOT)/flow/tiler/back_end.mk)
+TILER_CLOCK_WIRE = $(foreach name,CLOCK_WIRE_RES CLOCK_WIRE_CAP CLOCK_WIRE_RES_V CLOCK_WIRE_CAP_V,\
+  $(name)=$(shell sed -n 's/^export $(name) *= *//p' $(PROJECT_ROOT)/flow/tiler/back_end.mk))
 .PHONY: tiler-clock-report-cts tiler-clock-report-grt
 tiler-clock-report-cts:
 	mkdir -p $(PROJECT_ROOT)/build/clock_report
