@@ -80,11 +80,11 @@ tile_group=$!
 
 # Build the top on the tile's views
 step top-final make tiler-final NUM_CORES="$cores"
-step top-views make tiler-views NUM_CORES="$cores"
 
-# Sign the top off beside its own checks
+# Sign the top off beside its views and own checks
 step top-signoff signoff_level tiler "$jobs" &
 top_signoff=$!
+step top-views make tiler-views NUM_CORES="$cores"
 step top-lef-check make tiler-lef-check
 step top-lef-check-rejects scripts/expect_reject.sh '^FAIL  pins: 1 missing from the LEF: out_data\[7\]$' make tiler-lef-check-bad
 step top-gds-check make tiler-gds-check
