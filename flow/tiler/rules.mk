@@ -125,17 +125,64 @@ $(TILER_WORK)/route.stamp: $(TILER_WORK)/grt.stamp
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_orient.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_orient
+	cp $(TILER_RESULTS)/5_route.odb $(TILER_RESULTS)/5_4_routed.odb
 	@echo "$$(date -u +%FT%TZ) detailed route: $(TILER_RESULTS)/5_route.odb" >> $(TILER_STATUS)
 	touch $@
 
+# Timing ECO on the routed database, one corner a session, then one detailed route
+# Each pass is corner:mode:kind. Hold is repaired at SS, TT and FF in the functional mode and at
+# FF in the shift mode, for the AXI outputs, and each hold pass after the first is followed by a
+# setup pass at SS, which repairs setup only where the hold buffers made it worse. The route
+# keeps every wire that the passes left, and the checks time the routed result at each corner.
+TILER_ECO_PASSES ?= slow:func:hold typical:func:hold slow:func:setup fast:func:hold slow:func:setup \
+  fast:shift:hold slow:func:setup
+TILER_ECO_CHECKS ?= slow:func typical:func fast:func fast:shift
+TILER_ECO_RUN = $(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" TYPICAL_LIB_FILES='$(TILER_TYPICAL_LIBS)' \
+  SHIFT_SDC=$(PROJECT_ROOT)/constraints/tiler_shift.sdc run
+TILER_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,eco_timing.tcl eco_route.tcl)
+$(TILER_WORK)/eco.sha256: FORCE
+	$(call tiler_hash,$(TILER_ECO_INPUTS),timing ECO,$(TILER_ECO_PASSES) $(TILER_ECO_CHECKS))
+
+$(TILER_WORK)/eco.stamp: $(TILER_WORK)/route.stamp $(TILER_WORK)/eco.sha256
+	rm -f $(TILER_WORK)/reports/asap7/tiler/base/eco_summary.txt $(TILER_WORK)/reports/asap7/tiler/base/eco_setup_reference.txt \
+	  $(TILER_RESULTS)/5_5_eco_*.odb
+	source=5_4_routed; step=1; \
+	for pass in $(TILER_ECO_PASSES); do \
+	  set -- $$(echo $$pass | tr : ' '); target=5_5_eco_$${step}_$$1_$$2_$$3; \
+	  $(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_timing.tcl RUN_LOG_NAME_STEM=$$target \
+	    ECO_CORNER=$$1 ECO_MODE=$$2 ECO_PASS=$$3 ECO_SOURCE=$$source ECO_TARGET=$$target || exit 1; \
+	  grep -q "^ECO: .* pass done" $(TILER_LOGS)/$$target.log || exit 1; \
+	  source=$$target; step=$$((step + 1)); \
+	done; \
+	$(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route \
+	  ECO_SOURCE=$$source ECO_TARGET=5_route || exit 1
+	grep -q "^ECO: route done" $(TILER_LOGS)/5_6_eco_route.log
+	for check in $(TILER_ECO_CHECKS); do \
+	  set -- $$(echo $$check | tr : ' '); \
+	  $(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_timing.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$1_$$2 \
+	    ECO_CORNER=$$1 ECO_MODE=$$2 ECO_PASS=check ECO_SOURCE=5_route || exit 1; \
+	  grep -q "^ECO: .* check done" $(TILER_LOGS)/5_7_eco_check_$$1_$$2.log || exit 1; \
+	done
+	cat $(TILER_WORK)/reports/asap7/tiler/base/eco_summary.txt
+	@echo "ECO: done"
+	@echo "$$(date -u +%FT%TZ) timing ECO: $(TILER_RESULTS)/5_route.odb" >> $(TILER_STATUS)
+	touch $@
+
+# Show the ECO's check rejecting a database with nets left unrouted
+# The last pass's database has the wires off every net that the passes changed.
+tiler-eco-check-bad:
+	$(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_timing.tcl RUN_LOG_NAME_STEM=5_7_eco_check_bad \
+	  ECO_CORNER=slow ECO_MODE=func ECO_PASS=check \
+	  ECO_SOURCE=$$(basename $$(ls -t $(TILER_RESULTS)/5_5_eco_*.odb | head -1) .odb)
+
 # Fill, final report and GDS
-$(TILER_WORK)/final.stamp: $(TILER_WORK)/route.stamp
+$(TILER_WORK)/final.stamp: $(TILER_WORK)/eco.stamp
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" clean_finish
 	$(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" do-finish do-gds
 	@echo "$$(date -u +%FT%TZ) final: $(TILER_RESULTS)/6_final.gds" >> $(TILER_STATUS)
 	touch $@
 
-.PHONY: tiler-synth tiler-floorplan tiler-place tiler-legal tiler-cts tiler-grt tiler-route tiler-final tiler-report tiler-early tiler-scan tiler-scan-bad tiler-clean
+.PHONY: tiler-synth tiler-floorplan tiler-place tiler-legal tiler-cts tiler-grt tiler-route tiler-eco tiler-eco-check-bad tiler-final tiler-report tiler-early tiler-scan tiler-scan-bad tiler-clean
 tiler-synth: $(TILER_WORK)/synth.stamp
 tiler-floorplan: $(TILER_WORK)/floorplan.stamp
 tiler-place: $(TILER_WORK)/place_gp.stamp
@@ -143,6 +190,7 @@ tiler-legal: $(TILER_WORK)/place_dp.stamp
 tiler-cts: $(TILER_WORK)/cts.stamp
 tiler-grt: $(TILER_WORK)/grt.stamp
 tiler-route: $(TILER_WORK)/route.stamp
+tiler-eco: $(TILER_WORK)/eco.stamp
 tiler-final: $(TILER_WORK)/final.stamp
 
 # Check and report a placed database, global placement unless told otherwise

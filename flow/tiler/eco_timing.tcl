@@ -1,0 +1,201 @@
+# Shetland-TLR top timing ECO, one corner a session
+
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+set pass $::env(ECO_PASS)
+if { $corner ni {slow typical fast} || $mode ni {func shift} } {
+  error "ECO_CORNER must be slow, typical or fast and ECO_MODE func or shift"
+}
+if { $pass ni {hold setup check} } {
+  error "ECO_PASS must be hold, setup or check"
+}
+set label "$corner $mode $pass"
+set summary $::env(REPORTS_DIR)/eco_summary.txt
+
+# Read one corner's views
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+puts "ECO: $label pass from $::env(ECO_SOURCE).odb"
+
+# Estimate every net, then annotate the routed ones by extraction
+# The estimate stays on the nets that earlier passes took the wires off, and the resizer
+# estimates the nets it changes in this session. The parasitics go in ahead of the SDC,
+# because the SDC picks the register at the mean clock arrival when it is read.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_[string map {" " _} $label].spef
+write_spef $spef
+read_spef $spef
+
+set ::clock_tree_built 1
+if { $mode eq "func" } {
+  read_sdc $::env(CONSTRAINTS_SDC)
+} else {
+  read_sdc $::env(SHIFT_SDC)
+}
+
+# Hold the clock gates' test enables as sign-off does in the functional mode
+# The scan enable stays free, so that hold on the shift paths is repaired too.
+if { $mode eq "func" } {
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set_case_analysis 0 [get_pins [$inst getName]/SE]
+    }
+  }
+}
+
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Report and log the worst slacks
+proc record { when } {
+  upvar label label summary summary
+  set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  set hold_ends [sta::endpoint_violation_count min]
+  set slews [sta::max_slew_violation_count]
+  set line "$label $when: setup $setup ps (tns $tns), hold $hold ps ($hold_ends endpoints), slew misses $slews"
+  puts "ECO: $line"
+  set out [open $summary a]
+  puts $out $line
+  close $out
+  return [list $setup $tns]
+}
+
+lassign [record before] setup_before tns_before
+report_check_types -max_slew -violators
+
+# Keep the first slow session's setup as the bar for the later setup passes
+set reference $::env(REPORTS_DIR)/eco_setup_reference.txt
+if { $corner eq "slow" && $mode eq "func" && ![file exists $reference] } {
+  set out [open $reference w]
+  puts $out "$setup_before $tns_before"
+  close $out
+}
+
+if { $pass eq "check" } {
+  set unrouted [unrouted_nets]
+  puts "ECO: $label: $unrouted signal nets without wires"
+  set out [open $summary a]
+  puts $out "$label: $unrouted signal nets without wires"
+  close $out
+  if { $unrouted > 0 } {
+    puts "ECO: FAIL, $unrouted signal nets without wires in $::env(ECO_SOURCE).odb"
+    exit 1
+  }
+  puts "ECO: $label check done"
+  exit
+}
+
+# Note each net's pins, masters and places
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set text {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend text "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $text]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair slew at the slow corner with a margin
+# Routed wires on the tag pipe's hops left four pins at 0.347 ns against the 0.32 ns limit.
+if { $corner eq "slow" && $mode eq "func" && $pass eq "hold" } {
+  repair_design -slew_margin 15 -cap_margin 15 -verbose
+}
+
+# Repair setup at the slow corner where the hold buffers made it worse, keeping them
+# Sign-off holds scan_en low in the functional mode, so the enable is held here too.
+set stream [open $reference]
+lassign [read $stream] setup_bar tns_bar
+close $stream
+if { $pass eq "setup" && ($setup_before < $setup_bar - 1 || $tns_before < $tns_bar - 1) } {
+  puts "ECO: setup at SS fell from $setup_bar ps (tns $tns_bar) to $setup_before ps (tns $tns_before)"
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns $::env(TNS_END_PERCENT) -verbose
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+}
+
+# Repair hold without giving up setup at this corner
+# The HB delay cells are freed here, though the platform bars them with every *xp* cell. With
+# buffers alone the TT pass on top-e01 stopped at the cap with 2,958 of them and 42 endpoints
+# left, since a BUFx2 gives 15 to 20 ps at TT. Buffers are capped at 5% of the instances a pass,
+# and a miss left stands in sign-off's report.
+if { $pass eq "hold" } {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  if { [catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+                  -max_buffer_percent 5 -verbose } message] } {
+    puts "ECO: hold repair stopped: $message"
+  }
+}
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net whose pins changed or moved
+set pins_after [net_pins]
+set changed {}
+dict for {name text} $pins_after {
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $text } {
+    set net [$block findNet $name]
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lappend changed $name
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+puts "ECO: $label: [llength $changed] nets changed"
+
+lassign [record after] setup_after tns_after
+set out [open $summary a]
+puts $out "$label: [llength $changed] nets changed"
+close $out
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
+puts "ECO: $label pass done, $::env(ECO_TARGET).odb written"
