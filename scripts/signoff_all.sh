@@ -70,6 +70,8 @@ step tile-clock-report-rejects scripts/expect_reject.sh '^Clock report: FAIL, [0
 
 # Build the top on the tile's views
 step top-final make tiler-final NUM_CORES="$cores"
+step top-eco-check-rejects scripts/expect_reject.sh '^ECO: FAIL, [0-9]+ signal nets without wires in 5_5_eco_' \
+  make tiler-eco-check-bad NUM_CORES="$cores"
 step top-views make tiler-views NUM_CORES="$cores"
 step top-lef-check make tiler-lef-check
 step top-lef-check-rejects scripts/expect_reject.sh '^FAIL  pins: 1 missing from the LEF: out_data\[7\]$' make tiler-lef-check-bad

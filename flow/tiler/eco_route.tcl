@@ -5,10 +5,24 @@ set block [ord::get_db_block]
 set summary $::env(REPORTS_DIR)/eco_summary.txt
 
 # Count the nets that the timing passes took the wires off
+# Nets that only join touching tile pins have no wire and need none.
+proc needs_wire { net } {
+  if { [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    return 0
+  }
+  if { [llength [$net getBTerms]] > 0 } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
 set open_nets 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+  if { [needs_wire $net] && [$net getWire] eq "NULL" } {
     incr open_nets
   }
 }

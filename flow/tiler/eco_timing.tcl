@@ -22,16 +22,21 @@ set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 puts "ECO: $label pass from $::env(ECO_SOURCE).odb"
 
-# Estimate every net, then annotate the routed ones by extraction
+# Estimate every net, then annotate the routed ones from the extraction
 # The estimate stays on the nets that earlier passes took the wires off, and the resizer
-# estimates the nets it changes in this session. The parasitics go in ahead of the SDC,
-# because the SDC picks the register at the mean clock arrival when it is read.
+# estimates the nets it changes in this session. A pass reads the SPEF of its own extraction
+# session (eco_extract.tcl), since OpenRCX rewrites the wires of the database it runs on. A
+# check writes no database and extracts here. The parasitics go in ahead of the SDC, because
+# the SDC picks the register at the mean clock arrival when it is read.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_[string map {" " _} $label].spef
-write_spef $spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_SOURCE).spef
+if { $pass eq "check" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_check_${corner}_$mode.spef
+  write_spef $spef
+}
 read_spef $spef
 
 set ::clock_tree_built 1
@@ -51,13 +56,21 @@ if { $mode eq "func" } {
   }
 }
 
+# Count the signal nets without a wire, leaving out those that only join touching tile pins
 proc unrouted_nets {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" } {
+    if { [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+         || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
       continue
     }
-    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    set tiles_only [expr { [llength [$net getBTerms]] == 0 }]
+    foreach iterm [$net getITerms] {
+      if { ![[[$iterm getInst] getMaster] isBlock] } {
+        set tiles_only 0
+      }
+    }
+    if { !$tiles_only } {
       incr count
     }
   }
@@ -105,23 +118,31 @@ if { $pass eq "check" } {
   exit
 }
 
-# Note each net's pins, masters and places
+# Name a master without its threshold voltage
+# The kit's R, L and SL twins of a cell differ only in their implant layers, so a swap between
+# them keeps the pins and their wires.
+proc footprint { inst } {
+  regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+# Note each net's pins, cells and places
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     set text {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend text "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      lappend text "[$inst getName]/[[$iterm getMTerm] getName] [footprint $inst] [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $text]
   }
   return $pins
 }
 set pins_before [net_pins]
-set masters {}
+set footprints {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set footprints [$inst getName] [footprint $inst]
 }
 
 remove_fillers
@@ -162,8 +183,8 @@ if { $pass eq "hold" } {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $footprints $name]
+       && [dict get $footprints $name] eq [footprint $inst] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -139,16 +139,19 @@ TILER_ECO_PASSES ?= slow:func:hold typical:func:hold slow:func:setup fast:func:h
 TILER_ECO_CHECKS ?= slow:func typical:func fast:func fast:shift
 TILER_ECO_RUN = $(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" TYPICAL_LIB_FILES='$(TILER_TYPICAL_LIBS)' \
   SHIFT_SDC=$(PROJECT_ROOT)/constraints/tiler_shift.sdc run
-TILER_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,eco_timing.tcl eco_route.tcl)
+TILER_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,eco_extract.tcl eco_timing.tcl eco_route.tcl)
 $(TILER_WORK)/eco.sha256: FORCE
 	$(call tiler_hash,$(TILER_ECO_INPUTS),timing ECO,$(TILER_ECO_PASSES) $(TILER_ECO_CHECKS))
 
 $(TILER_WORK)/eco.stamp: $(TILER_WORK)/route.stamp $(TILER_WORK)/eco.sha256
 	rm -f $(TILER_WORK)/reports/asap7/tiler/base/eco_summary.txt $(TILER_WORK)/reports/asap7/tiler/base/eco_setup_reference.txt \
-	  $(TILER_RESULTS)/5_5_eco_*.odb
+	  $(TILER_RESULTS)/5_5_eco_*.odb $(TILER_RESULTS)/5_5_eco_*.spef
 	source=5_4_routed; step=1; \
 	for pass in $(TILER_ECO_PASSES); do \
 	  set -- $$(echo $$pass | tr : ' '); target=5_5_eco_$${step}_$$1_$$2_$$3; \
+	  $(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_extract.tcl RUN_LOG_NAME_STEM=$${target}_rcx \
+	    ECO_SOURCE=$$source || exit 1; \
+	  grep -q "^ECO: extraction done" $(TILER_LOGS)/$${target}_rcx.log || exit 1; \
 	  $(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_timing.tcl RUN_LOG_NAME_STEM=$$target \
 	    ECO_CORNER=$$1 ECO_MODE=$$2 ECO_PASS=$$3 ECO_SOURCE=$$source ECO_TARGET=$$target || exit 1; \
 	  grep -q "^ECO: .* pass done" $(TILER_LOGS)/$$target.log || exit 1; \
