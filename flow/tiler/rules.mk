@@ -134,12 +134,14 @@ $(TILER_WORK)/route.stamp: $(TILER_WORK)/grt.stamp
 # FF in the shift mode, for the AXI outputs, and each hold pass after the first is followed by a
 # setup pass at SS, which repairs setup only where the hold buffers made it worse. The route
 # keeps every wire that the passes left, and the checks time the routed result at each corner.
+# A route that stops on DRT-1231 runs again, up to three times, with the wire taken off the
+# net of the pin that it names.
 TILER_ECO_PASSES ?= slow:func:hold typical:func:hold slow:func:setup fast:func:hold slow:func:setup \
   fast:shift:hold slow:func:setup
 TILER_ECO_CHECKS ?= slow:func typical:func fast:func fast:shift
 TILER_ECO_RUN = $(TILER_ORFS) DONT_USE_CELLS="$(TILER_DONT_USE)" TYPICAL_LIB_FILES='$(TILER_TYPICAL_LIBS)' \
   SHIFT_SDC=$(PROJECT_ROOT)/constraints/tiler_shift.sdc run
-TILER_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,eco_extract.tcl eco_timing.tcl eco_route.tcl)
+TILER_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,eco_extract.tcl eco_timing.tcl eco_route.tcl eco_access.tcl)
 $(TILER_WORK)/eco.sha256: FORCE
 	$(call tiler_hash,$(TILER_ECO_INPUTS),timing ECO,$(TILER_ECO_PASSES) $(TILER_ECO_CHECKS))
 
@@ -157,9 +159,16 @@ $(TILER_WORK)/eco.stamp: $(TILER_WORK)/route.stamp $(TILER_WORK)/eco.sha256
 	  grep -q "^ECO: .* pass done" $(TILER_LOGS)/$$target.log || exit 1; \
 	  source=$$target; step=$$((step + 1)); \
 	done; \
-	$(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route \
-	  ECO_SOURCE=$$source ECO_TARGET=5_route || exit 1
-	grep -q "^ECO: route done" $(TILER_LOGS)/5_6_eco_route.log
+	for attempt in 1 2 3; do \
+	  log=$(TILER_LOGS)/5_6_eco_route_$$attempt.log; \
+	  $(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt \
+	    ECO_SOURCE=$$source ECO_TARGET=5_route && break; \
+	  grep -q "DRT-1231" $$log || exit 1; \
+	  $(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_access.tcl RUN_LOG_NAME_STEM=5_6_eco_access_$$attempt \
+	    ECO_SOURCE=$$source ECO_TARGET=5_5_eco_access_$$attempt ECO_ROUTE_LOG=$$log || exit 1; \
+	  source=5_5_eco_access_$$attempt; \
+	done; \
+	grep -q "^ECO: route done" $$log
 	for check in $(TILER_ECO_CHECKS); do \
 	  set -- $$(echo $$check | tr : ' '); \
 	  $(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_timing.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$1_$$2 \
