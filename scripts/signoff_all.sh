@@ -84,6 +84,8 @@ step top-final make tiler-final NUM_CORES="$cores"
 # Sign the top off beside its views and own checks
 step top-signoff signoff_level tiler "$jobs" &
 top_signoff=$!
+step top-eco-check-rejects scripts/expect_reject.sh '^ECO: FAIL, [0-9]+ signal nets without wires in 5_5_eco_' \
+  make tiler-eco-check-bad NUM_CORES="$cores"
 step top-views make tiler-views NUM_CORES="$cores"
 step top-lef-check make tiler-lef-check
 step top-lef-check-rejects scripts/expect_reject.sh '^FAIL  pins: 1 missing from the LEF: out_data\[7\]$' make tiler-lef-check-bad
