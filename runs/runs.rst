@@ -619,3 +619,13 @@ tree and routing.
      - 0 (router); drc passes
      - port skew 52.3 ps at SS; LVS fails only its 'tool:' item; 24 checks pass
      - top_e01
+   * - top-e01 ECO
+     - tiler
+     - timing ECO passes on the routed database (make tiler-eco, 4 threads); the detailed route stopped on DRT-1231 at 50% of its first iteration, and a rerun with that net freed (exploratory) ended the first iteration with 12,688 violations and was stopped
+     - -76.3 (before the route)
+     - -1,475
+     - +10.1 (SS, before the route)
+     -
+     - 12,688 after the first iteration (rerun)
+     - 6,985 cells added, 15,410 nets without wires
+     - top_eco_e01
