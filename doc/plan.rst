@@ -298,9 +298,11 @@ in place:
   middle of the strip's roots, and its last stage drives them all on one net.
   The strip's registers are split into four bands of equal count, each with
   a root of its own at the band's centre. The east registers that stand in a
-  channel get three roots along the channel on the strip net too, which
-  reaches the middle channel along the channel, and so do the east port
-  registers. Clock gates get roots of their own, since their registers stand
+  channel get three roots along the channel, on a feed of two trunk buffers
+  that takes the trunk a stage ahead of the strip net and runs from the strip
+  along the channel on M6 (top-e02: on the strip net, with its twelve other
+  roots, they stood 30 ps after every other tree). The east port registers
+  hang on the strip net. Clock gates get roots of their own, since their registers stand
   a gate and its tree later than the registers on the clock directly (100 to
   150 ps on one root): the east gates' roots tap the trunk a stage ahead of
   the strip net, and the west end's gates have roots of their own at the
@@ -326,7 +328,21 @@ and snapshot roots to 15 ps after the mean of the ``axi_clk`` registers,
 inside their 30 ps match. The other ``clk`` registers stand about 150 ps
 after the scissor and snapshot registers, and that step falls on the next
 core path as a hold requirement of about 155 ps at SS and 100 ps at FF,
-which hold buffers meet on paths with about 1,000 ps of setup to spare.
+which hold buffers meet on most paths with about 1,000 ps of setup to spare.
+The scissor capture registers are the exception: their paths through the
+dispatcher's clamp into the edge products are the longest in the top, and
+hold buffers on the stretch that those paths share with the short ones cost
+them setup at SS (top-e02, tree step: ten buffers, 290 ps, on one register's
+output).
+
+The tree step estimates the clock wires by direction, as top-e01's routed
+tree gave them in the flow's extraction: 13.5 ohm and 0.115 fF per um for
+the horizontal runs on M6, and 20.0 ohm and 0.110 fF per um for the vertical
+runs, which route on M5. With one M6 figure for every wire, the east strip's
+roots, whose delay stages run up and down the strip, came out about 100 ps
+later than estimated. A root's stage ahead of it, with its wire out to the
+stage and back, is counted as 115 ps before it goes in, 150 ps up or down the
+east strip, and a delay buffer beside a root as 43 ps.
 
 .. list-table:: Latency budget at SS, from the ``clk`` port
    :header-rows: 1

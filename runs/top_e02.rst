@@ -1,0 +1,200 @@
+Top level: the clock estimate taken from the route, and a timing ECO on the routed top (top-e02)
+==============================================================================================
+
+This record follows "Top level: a clock distribution built for latency"
+(top-e01). top-e01's routed clock came out later than the tree step had
+estimated: the horizontal stages by 5 to 8 ps each, the vertical runs in the
+east strip and the west end by up to about 100 ps, so that the east trees
+stood late, the boundary registers missed hold, the latest flop stood at
+665.3 ps and the skew at 133.6 ps. top-e02 keeps top-e01's placement and
+structure, takes the estimate from that route, and adds a timing ECO stage
+on the routed database. It was built from commit ``496e56f`` in main's
+build, on the tile views as now written. Figures marked "estimate" are the
+flow's own timing on placement parasitics, "exploratory" marks sessions run
+by hand.
+
+The estimate by direction
+-------------------------
+
+The flow's extraction of top-e01's routed clock nets (``6_final.spef``,
+which sign-off's own parasitics equal on these nets) gave, per um of wire
+with vias and coupling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Layer
+     - Resistance
+     - Capacitance
+   * - spine, trunk and row stages (horizontal)
+     - M6
+     - 12.8 to 14.3 ohm
+     - 0.108 to 0.127 fF
+   * - delay stages and root nets in the east strip and west end (vertical)
+     - M5
+     - 19.7 to 21.0 ohm
+     - 0.099 to 0.121 fF
+   * - the single figure used for every clock wire before
+     - M6
+     - 11.9 ohm
+     - 0.105 fF
+
+The flow now estimates the clock wires with 13.5 ohm and 0.115 fF per um
+horizontally and 20.0 ohm and 0.110 fF vertically (``set_wire_rc -clock
+-h_resistance ... -v_capacitance``, back_end.mk), at the tree step, in the
+balancing and repair sessions, and in ``make tiler-clock-report-cts``.
+
+Trials at the tree step
+-----------------------
+
+Three tree steps were stopped before their repair passes, once their
+latencies showed the next fix (tree step, estimate, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - e02a
+     - the estimate by direction alone
+     - tile pins 370.9 ps (369.5 to 372.1) after the row match; the
+       middle channel's east roots 589.6 to 608.4 ps unbalanced, the latest
+       of every tree, so every tree was to be brought to 608.4 ps
+   * - e02b
+     - a feed of two trunk buffers from the trunk's net ahead of the strip
+       net, along the middle channel, for the channel group's roots
+     - the channel roots at 562.7 to 568.1 ps, the common latency 577.9 ps;
+       but the first stage ahead of an east root cost 115 to 154 ps where
+       the loop counted 60, so four roots overshot to 622 to 660 ps
+   * - e02c
+     - the first stage's cost counted as 150 ps up or down the east strip
+     - the strip roots met their target; the east port root in the south
+       corner still overshot (622.7 ps, one horizontal stage of 115 ps), and
+       a delay buffer cost 43 ps where 35 was counted, which put a landing
+       root 25 ps late
+   * - e02d (built)
+     - a stage counted as 115 ps, a delay buffer as 43 ps
+     - every root within 20 ps of 577.9 ps
+
+Tree step
+---------
+
+The tree step of e02d at SS (estimate, ``make tiler-clock-report-cts`` and
+the step's own log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-e01
+     - top-e02
+   * - tile pins, spread
+     - 352.3 to 354.4 ps, 2.1 ps
+     - 356.9 ps worst, 3.4 ps (the clock report); 369.5 to 372.1 ps in the
+       step's own reading
+   * - common latency of the register trees
+     - 553.6 ps
+     - 577.9 ps
+   * - latest flop, skew
+     - 601.2 ps, 103.6 ps
+     - 634.0 ps, 132.1 ps
+   * - ``axi_clk`` registers, worst
+     - 369.8 ps
+     - 386.8 ps
+   * - port registers at ``clk`` (balance session)
+     - 512.8 to 584.8 ps, mean 535.8 ps
+     - 534.0 to 601.8 ps, mean 560.8 ps
+   * - clock targets met (estimate)
+     - 7 of 9
+     - 7 of 9
+
+The common latency rose by 24 ps where the estimate now carries the vertical
+runs' resistance, and the latest flop and the skew with it: the registers
+behind the deepest gated subtrees stand about 55 ps after their roots' mean,
+so the 595 ps target would need a common latency near 540 ps.
+
+Setup at SS in the functional mode after the repair passes (estimate, scan
+enable held low): -70.8 ps over 106 endpoints. 67 are the dispatcher's edge
+products, 14 the counters, 14 the scan outputs, the rest clock gate enables
+and the setup store's chip enables. The worst path starts at a scissor
+capture register (``scissor_core[10]``), whose root is matched to the
+``axi_clk`` registers at about 383 ps, while the edge product registers
+stand at about 557 ps. The fast hold pass put ten hold buffers (290 ps at SS)
+right at that register's output, on the stretch that its short paths and the
+long path through the clamp share, since a session with the fast corner
+alone sees no setup at SS. After the first slow pass, before any fast hold
+buffer, setup stood at -34.6 ps; after the fast pass's 7,399 buffers, the
+second slow pass came back only to -79.6 ps (-70.8 ps with the scan enable
+held). top-e01's tree step read -62.3 ps on the same kind of paths.
+
+Hold after the last passes: +10.0 ps at FF in the functional mode (23
+endpoints mended in the second fast pass); the two shift-mode passes held
+the 39 AXI outputs with 75 and 184 buffers (from -32.5 ps at SS and -45.6 ps
+at FF).
+
+Global route
+------------
+
+0 overflow on every layer in 46 s (M2 16.3% of its capacity, M5 10.8%, M6
+6.8%, M7 5.5%), 600,908 um of wire over 54,306 nets.
+
+Detailed route
+--------------
+
+The detailed route took 61 minutes at 8 threads and ended with 0 violations
+(16,060 after the first iteration, 1,691, 1,197, 43, then 0), as top-e01's
+did.
+
+Timing ECO
+----------
+
+The timing ECO stage (run record "Top level: a timing ECO on the routed
+database") ran on the routed database at 12 threads. Its first session reads
+the routed database with the flow's extraction, as sign-off does. The routed
+top before the ECO already held far closer to the tree step than top-e01
+did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, before the ECO (flow's extraction)
+     - top-e01 (sign-off)
+     - top-e02
+   * - setup at SS, functional mode
+     - -86.6 ps, TNS -2,635 ps
+     - -71.1 ps, TNS -2,114 ps (tree step: -70.8 ps)
+   * - hold at SS
+     - -23.0 ps, 192 endpoints
+     - -17.7 ps, 3 endpoints
+   * - hold at TT
+     - -49.0 ps, 818 endpoints
+     - -8.6 ps, 115 endpoints
+   * - hold at FF
+     - -47.4 ps, 1,560 endpoints (after the TT pass)
+     - -23.0 ps, 394 endpoints (after the TT pass)
+   * - output hold in the shift mode at FF
+     - -93.7 ps, 267 endpoints
+     - -21.7 ps, 25 endpoints
+   * - slew misses at SS
+     - 4
+     - 6
+
+The passes, one corner a session (``eco_summary.txt``):
+
+::
+
+    slow func hold:      hold -17.7 -> +10.3 ps, slew misses 6 -> 0, 108 nets changed
+    typical func hold:   hold -8.6 -> +10.1 ps, 948 nets changed
+    slow func setup:     setup -139.8 -> -25.9 ps (tns -261.8), 231 nets changed
+    fast func hold:      hold -23.0 -> +10.0 ps, 3,942 nets changed
+    slow func setup:     setup -436.2 -> -28.1 ps (tns -167.2), 277 nets changed
+    fast shift hold:     hold -21.7 -> +10.0 ps, 209 nets changed
+    slow func setup:     setup -196.6 -> -23.0 ps (tns -139.7), 187 nets changed
+
+The passes took 12 minutes. Each hold pass at TT and FF costs setup at SS,
+which its session can't see: the fast pass's delay cells put SS at -436.2 ps,
+and the setup pass after it took them back to -28.1 ps, mostly by sizing and
+by moving cells from RVT to LVT. The detailed route then routed the 7,351
+nets whose pins changed.
