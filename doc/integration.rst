@@ -11,7 +11,7 @@ interface specification.
 Outline and pins
 ----------------
 
-The block is 816.0 x 236.5 um (192,999 um2, top-e01) and is placed R0. The
+The block is 816.0 x 236.5 um (192,999 um2, top-e01 and top-e02) and is placed R0. The
 outline script gives that size for two rows of eight tiles of 79.056 x
 102.6 um (tile-r04) and channels of 9.72 um. The
 block routes its signals on M1 to M7 and its abstract LEF blocks those layers
@@ -52,7 +52,7 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner, and the block presents the latencies
-below. They come from top-e01, the routed top of the current flow: the first
+below. They come from top-e02, the routed top of the current flow: the first
 three rows from ``make tiler-clock-report`` at SS, the others from the clocks
 check of its sign-off run. The skew row covers the ``clk`` tree without the
 scissor and snapshot registers, which stand on a branch matched to
@@ -63,22 +63,22 @@ scissor and snapshot registers, which stand on a branch matched to
 
    * - Figure
      - Plan budget
-     - top-e01
+     - top-e02
    * - ``clk`` pin to the tile clock pins, latest and spread
      - 395 ps, 15 ps
-     - 390.8 ps, 17.8 ps
+     - 360.1 ps, 7.2 ps
    * - ``clk`` pin to the latest flop, and skew
      - 595 ps, 100 ps
-     - 665.3 ps, 133.6 ps
+     - 661.3 ps, 149.7 ps
    * - ``clk`` pin to the latest ``axi_clk`` register
      - 420 ps
-     - 377.8 ps
+     - 388.6 ps
    * - Mean arrival at the ``clk`` port registers, SS, TT and FF
      -
-     - 596.6 ps, 473.3 ps, 401.8 ps
+     - 578.0 ps, 460.5 ps, 392.9 ps
    * - Largest distance of a port register from that mean, SS, TT and FF
      - 47 ps (5% of the period)
-     - 52.3 ps, 62.6 ps, 67.3 ps
+     - 31.3 ps, 18.0 ps, 13.0 ps
 
 Balance your clock tree so that the registers that drive and capture the
 block's ports see the clock edge at the mean arrival of the block's port

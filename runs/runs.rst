@@ -629,3 +629,63 @@ tree and routing.
      - 12,688 after the first iteration (rerun)
      - 6,985 cells added, 15,410 nets without wires
      - top_eco_e01
+   * - tile-ft03
+     - lane_tile
+     - flat timing on top-e01 with the tiles' port wires stitched on the nets between abutting tiles (exploratory)
+     - -5.8 (model less flat, SS)
+     -
+     - +3.5 at most on the scan groups (SS), +15.9 before
+     -
+     -
+     - 122 of 122 pin groups within 10 ps at SS and FF
+     - tile_models
+   * - bench-05
+     - tiler
+     - bench (12 runs), coverage, mutants, occupancy probe (12 runs)
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs; probe 12 of 12; mutants 28 of 30 and 16 of 20; lines and branches 100%
+     - bench_and_mutants
+   * - top-e02 trials
+     - tiler
+     - three tree steps on top-e01's placement, stopped before their repair passes (estimate by direction, channel feed, stage costs)
+     -
+     -
+     -
+     -
+     -
+     - common latency 608.4, then 577.9 ps
+     - top_e02
+   * - top-e02
+     - tiler
+     - tree step, global route and detailed route on top-e01's placement
+     - -70.8 (tree step); -71.1 (routed)
+     - -2,114 (routed)
+     - -17.7 (SS), -8.6 (TT), -23.0 (FF), routed
+     - 0
+     - 0 (router)
+     - 7 of 9 clock targets at the tree step (estimate)
+     - top_e02
+   * - top-e02 ECO
+     - tiler
+     - timing ECO on the routed database (make tiler-eco, 12 threads, 88 minutes, one DRT-1231 retry), finish
+     - -27.5
+     - -324
+     - +12.2 (SS), +15.5 (TT), -15.0 (FF, 2 endpoints)
+     -
+     - 0 (router)
+     - 54,942 standard cells; clock report 7 of 9 met (tile pins 360.1 ps, latest flop 661.3 ps, skew 149.7 ps)
+     - top_e02
+   * - top-e02 sign-off
+     - tiler
+     - signoff run with --only parasitics,corners,slack,clocks,electrical,routing,placement (-j 8)
+     - -27.5
+     - -264
+     - -15.0 (FF, 2 endpoints, both modes)
+     - 0
+     - 0 (router)
+     - clocks (port skew) and electrical (slew) pass; parasitics open on its 'tool:' row; drc, lvs, power, IR and function checks not run
+     - top_e02

@@ -198,3 +198,135 @@ which its session can't see: the fast pass's delay cells put SS at -436.2 ps,
 and the setup pass after it took them back to -28.1 ps, mostly by sizing and
 by moving cells from RVT to LVT. The detailed route then routed the 7,351
 nets whose pins changed.
+
+The ECO's checks then time the routed result, each corner in a session of
+its own:
+
+::
+
+    slow func check:    setup -27.5 ps (tns -323.9), hold +12.2 ps
+    typical func check: setup +33.6 ps, hold +15.5 ps
+    fast func check:    setup +47.1 ps, hold -15.0 ps (2 endpoints)
+    fast shift check:   hold -15.0 ps (2 endpoints)
+    0 signal nets without wires
+
+The route stopped once on DRT-1231, 35 minutes in, at the data pin of a
+write buffer register (``entry_mask[117]``) whose net had kept its wire, as
+it had on top-e01. The stage took that net's wire off and routed again from
+the last pass's database; the second route ended with 0 violations after
+another 35 minutes. The stage took 88 minutes in all.
+
+Routed clock
+------------
+
+``make tiler-clock-report`` on the finished database (the flow's OpenRCX
+parasitics, SS):
+
+::
+
+    clk to tile clock pin, 16 pins, worst (ps)            360.1       <= 395  PASS
+    tile clock pins, 16 pins, spread (ps)                   7.2        <= 15  PASS
+    clk to any flop, top and tiles, worst (ps)            661.3       <= 595  FAIL
+    skew, clk tree's top and tile registers (ps)          149.7       <= 100  FAIL
+    clk to axi_clk register, all of them, worst (ps)      388.6       <= 420  PASS
+    scissor capture mean less axi_clk mean (ps)            -6.7   -30 to +30  PASS
+    counter snapshot mean less axi_clk mean (ps)          +26.2   -30 to +30  PASS
+    SLVT share of standard cells (%)                       0.00        <= 28  PASS
+    Clock report: FAIL, 2 of 9 targets missed
+
+The tile pins came out 3.2 ps later than the tree step's clock report
+(356.9 ps), where top-e01's came out 36 to 38 ps later, and their spread is
+7.2 ps against top-e01's 17.8 ps. The top's registers stand 374.8 to
+661.3 ps (mean 573.9 ps), 27 ps later at the latest than at the tree step,
+and the tile registers 511.6 to 557.2 ps; the latest flop and the skew are
+the top's gated subtrees.
+
+Sign-off
+--------
+
+``signoff run signoff/tiler.toml --only
+parasitics,corners,slack,clocks,electrical,routing,placement -j 8`` on
+top-e02 (signoff 1.6d). The drc, lvs, power, IR and function checks were
+left out to keep the run short, so this is no verdict on the block.
+
+::
+
+    PASS  placement    4 of 4 items passed
+    OPEN  parasitics   0 of 3 items passed   (its 'tool:' row: the 8,260 nets between abutting tile pins)
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        33 of 36 items passed
+            fail setup/func/SS: -0.02746 ns, u_setup_store/fetch_data[278] to u_dispatch/g_edge[2].u_edge/next_product_a[23]; 33 of 25532 endpoints miss, by 0.2643 ns in all
+            fail hold/func/FF: -0.014991 ns, scissor_core[44] to u_axi/scissor[22]/SI; 2 of 25530 endpoints miss
+            fail hold/shift/FF: -0.014994 ns, the same 2 endpoints
+    PASS  corners      11 of 11 items passed
+    PASS  clocks       13 of 13 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-e01
+     - top-e02
+   * - setup at SS
+     - -86.6 ps, 180 endpoints
+     - -27.5 ps, 33 endpoints
+   * - hold at SS / TT / FF
+     - -23 / -52 / -86 ps
+     - +12.2 / +15.5 / -15.0 ps (2 endpoints)
+   * - output hold in the shift mode
+     - -96 ps, 39 AXI outputs
+     - met
+   * - port skew
+     - 52.3 / 62.6 / 67.3 ps over 47 ps
+     - passes
+   * - slew
+     - 0.347 ns on 4 pins
+     - passes
+   * - tile pins, spread
+     - 390.8 ps, 17.8 ps
+     - 360.1 ps, 7.2 ps
+   * - latest flop, skew
+     - 665.3 ps, 133.6 ps
+     - 661.3 ps, 149.7 ps
+   * - standard cells
+     - 50,831
+     - 54,942
+
+The two hold misses are scan hops from the scissor capture registers into
+the AXI scissor registers: the fast hold pass mended them, and the last
+setup pass at SS, which cannot see the fast corner, took some of their delay
+back. The setup misses are the paths that the tree step left: the
+dispatcher's edge products from the setup store's fetch registers and from
+the scissor capture registers, and ``out_ready`` into a drain clock gate.
+
+Own checks
+----------
+
+On the finished database: ``make tiler-well-taps`` passed (4,164 merged
+n-wells, 0 without a tap) and ``make tiler-abutting-nets`` passed (8,260
+signal nets without a wire, all joining touching tile pins); they stand in
+for the two 'tool:' rows.
+
+The top's views failed at first: ``write_views.tcl`` stopped on ``rst_n``,
+whose ``set_max_delay`` bound to the reset synchronizer's first stage gives
+``write_timing_model`` a setup check that no register check ends, so no
+derated margin was measured for it. A check without a measured margin now
+stays as written, and the views were written again.
+
+What was not run
+----------------
+
+- The drc, lvs, power, IR and function checks of ``signoff run`` on
+  top-e02; the sign-off run above is no verdict on the block.
+- ``make signoff`` from a clean checkout.
+- SLVT cells in the top; the ECO's setup passes used RVT and LVT only.
+
+Next
+----
+
+- Allow SLVT in the ECO's setup passes: a swap between a cell's R, L and SL
+  twins keeps its pins and wires, so it costs no reroute.
+- Hold the scissor hops in a last fast pass, and give the fast passes a view
+  of setup at SS, so that hold buffers go on the short branches.
+- Bring the gated subtrees' roots earlier, so that the common latency falls
+  near 540 ps and the latest flop under 595 ps.

@@ -357,6 +357,7 @@ set patched {}
 set pin ""
 set checks 0
 set twins 0
+set kept 0
 set drift 0.0
 for { set index 0 } { $index < [llength $lines] } { incr index } {
   set line [lindex $lines $index]
@@ -395,11 +396,19 @@ for { set index 0 } { $index < [llength $lines] } { incr index } {
   regexp {related_pin : "([^"]+)";} [join $group] -> related
 
   # Take each check's margin with the derates, over the clock and data transitions
-  # The setup check moves with the early clock shift and the hold check with the late one.
+  # The setup check moves with the early clock shift and the hold check with the late one. A
+  # check that no register check was measured for stays as written: a bound on a path to a
+  # synchronizer's first stage (set_max_delay on rst_n at the top) gives write_timing_model a
+  # check, but no register check ends that path.
   if { [dict exists $check_types $type] } {
     lassign [dict get $check_types $type] edge role
     set clock [dict get $port_clocks $related]
     set key [list $clock $edge $role]
+    if { ![dict exists $derated_margins $pin $key] } {
+      lappend patched {*}$group
+      incr kept
+      continue
+    }
     set side [expr { $role eq "setup" ? "min" : "max" }]
     set sign [expr { $role eq "setup" ? -1 : 1 }]
     set clock_shift [dict get $derated_shifts [list $clock [expr { $edge eq "^" ? "rise" : "fall" }] $side]]
@@ -463,8 +472,8 @@ set channel [open $liberty w]
 puts -nonewline $channel [join $patched \n]
 close $channel
 file delete $liberty.model
-puts [format "Views: %d checks with the derates, %d early clock-to-output arcs, margins within %.2f ps of write_timing_model's" \
-  $checks $twins $drift]
+puts [format "Views: %d checks with the derates, %d kept as written, %d early clock-to-output arcs, margins within %.2f ps of write_timing_model's" \
+  $checks $kept $twins $drift]
 
 # Write the abstract LEF
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef

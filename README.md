@@ -2,17 +2,17 @@
 
 Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record every two cycles on its west edge, clamps each bounding box to the scissor, walks it in 256-pixel macro-tiles and tests the three edges of every macro-tile against its 256 bins of 16x16 pixels in one of 16 hardened lane tiles. The east end puts the masks back into primitive order and sends one 280-bit coverage record per cycle out of the east edge. The block is hardened on ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts, as one top level (`tiler`) around 16 copies of the lane tile (`lane_tile`) and eleven SRAMs.
 
-![Routed top level, run top-e01: 816 x 236.5 um, the 16 lane tiles in two rows, the setup store SRAMs in the west end, the mask and tag banks in the east end, and the clock nets (trunks along the channels)](runs/top_route_e01.png)
+![Routed top level, run top-e02: 816 x 236.5 um, the 16 lane tiles in two rows, the setup store SRAMs in the west end, the mask and tag banks in the east end, and the clock nets (trunks along the channels)](runs/top_route_e02.png)
 
-The block is **not signed off**. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and on the tile rebuilt this session from an empty build folder. The latest top level, top-e01, built from commit `a612e10` (main's flow since then; later commits change documents, pictures and the tile's timing models), rebuilds the top's clock distribution for latency (run record "Top level: a clock distribution built for latency"). It routes with 0 router violations, and `signoff run` on it gives SIGNOFF FAIL on slack, clocks and electrical, with lvs and parasitics open only on their 'tool:' rows; 24 checks pass, among them routing, drc, IR drop, power, equivalence, gate-level simulation and the function checks (figures below and in `signoff/pending`). Against top-d11: the tile pins went from 549.1 to 390.8 ps, the latest flop from 816.9 to 665.3 ps, the `axi_clk` registers from 645.2 to 377.8 ps, setup at SS from -170 to -86.6 ps (no input port among the misses), port skew at SS from 63 to 52 ps, clock slew now passes, and the 14 router violations at the west edge are gone; hold got worse (-86 ps at FF, against -26 ps), since the east strip's trees came out about 100 ps later than the tree step estimated.
+The block is **not signed off**. Release 1.0 (doc/release.rst) is made from the best routed top, top-e02, and states every open item. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and on the tile rebuilt from an empty build folder. The latest top, top-e02, keeps top-e01's placement and clock structure, estimates the clock wires by direction as top-e01's route gave them, feeds the middle channel's east registers along their channel, and repairs hold, slew and the shift mode's output hold on the routed database in a timing ECO stage (run record "Top level: the clock estimate taken from the route, and a timing ECO on the routed top"). It was built in main's build from commit `496e56f` through the detailed route and from commit `adf0dc5` through the ECO and the finish. It routes with 0 router violations. `signoff run` on it with the timing, clock, electrical, routing and placement checks (the drc, lvs, power, IR and function checks were not run on it) misses only setup at SS by 27.5 ps on 33 endpoints and hold at FF by 15.0 ps on 2 scan hops; port skew, clock and data slew now pass. Against top-e01: setup at SS from -86.6 to -27.5 ps, hold at SS / TT / FF from -23 / -52 / -86 ps to +12.2 / +15.5 / -15.0 ps, the shift mode's output hold from -96 ps to met, port skew from 52 ps over to passing, the tile pins from 390.8 to 360.1 ps with a spread of 7.2 ps; the latest flop (661.3 ps) and the skew (149.7 ps) still miss.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `top-d09` from commit `0ef4537` (branch `top-d09`, on top-d07's placement), `top-d10` from commit `a0717e2` (branch `top-d10`, on top-d07's placement, to global route), `top-d11` from commit `0ba34b2` (branch `top-d11`, merged into main as `bbeb2c9`), `top-e01` from commit `a612e10` (its tree step, global route and route in main's build), `make signoff` from a clean clone of `03efa6d`, `bench-03` ran on commit `6ed7bff` and `bench-04` on commit `51a94f2`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
+Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `top-d09` from commit `0ef4537` (branch `top-d09`, on top-d07's placement), `top-d10` from commit `a0717e2` (branch `top-d10`, on top-d07's placement, to global route), `top-d11` from commit `0ba34b2` (branch `top-d11`, merged into main as `bbeb2c9`), `top-e01` from commit `a612e10` (its tree step, global route and route in main's build), `top-e02` from commit `496e56f` through the detailed route and `adf0dc5` through the timing ECO and the finish (main's build, on top-e01's placement; its sign-off ran the timing, clock, electrical, routing and placement checks only), `make signoff` from a clean clone of `03efa6d`, `bench-03` ran on commit `6ed7bff` and `bench-04` on commit `51a94f2`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it (below) | tile-r04, top-e01 |
+| Core period | 943 ps | signed off at 943 ps in the tile; the top misses it by 27.5 ps at SS (below) | tile-r04, top-e02 |
 | Lane tile setup slack, SS / TT / FF | at least 0 | +41.6 / +204.3 / +227.4 ps, both modes | tile-r04 |
 | Lane tile hold slack, SS / TT / FF | at least 0 | +23.9 / +14.7 / +4.5 ps, both modes | tile-r04 |
 | Tile insertion delay | at most 200 ps | 197.1 ps at the latest register, 170.1 ps mean (SS) | tile-r04, `make tile-clock-report` |
@@ -20,15 +20,15 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Tile edge registers | west early, east late, within 30 ps of the mean | west -3.4 ps, east +22.2 ps | tile-r04, `make tile-clock-report` |
 | Tile static IR drop | the tile's 0.5% share of 2% | 0.26% VDD, 0.25% VSS | tile-r04 |
 | Tile DRC, LVS, router violations | none | 0, clean, 0 | tile-r04 |
-| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-e01 |
-| Top setup slack, SS / TT / FF | at least 0 | -86.6 ps / met / met (180 endpoints at SS, 2.6 ns in all: the dispatcher's edge products from the setup store, no input port); output setup at the scan outputs -0.1 ps at SS; top-d11: -170 ps (310 endpoints, `in_data` into the intake) | top-e01, top-d11 |
-| Top hold slack, SS / TT / FF | at least 0 | -23 / -52 / -86 ps (192, 1,018 and 2,151 endpoints: tile outputs into the reorder's landing registers, and the reorder's write buffers into the mask banks at FF); shift mode the same, with 39 AXI outputs up to -96 ps; top-d11: -20 / -18 / -26 ps | top-e01, top-d11 |
-| Top port skew at `clk` | 5% of the period, 47 ps | 52.3 / 62.6 / 67.3 ps at SS / TT / FF (4 of 676 registers over, the credit pipe's first stage); top-d11: 63 / 49 ps / met | top-e01, top-d11 |
-| Top static IR drop | the top's 1.5% share of 2% | VDD 1.11%, VSS 1.13% | top-e01 |
-| Top insertion to tile pins, spread | 395 ps, 15 ps | 390.8 ps, 17.8 ps (the rows 11 to 14 ps apart); top-d11: 549.1 ps, 37.9 ps | top-e01, `make tiler-clock-report` |
-| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 665.3 ps, 133.6 ps (the `clk` tree without the branch matched to `axi_clk`), 377.8 ps; top-d11: 816.9 ps, 186.1 ps, 645.2 ps | top-e01, `make tiler-clock-report` |
-| Top routing | no violations | 0 router violations, 0 global-route overflow, routing passes; top-d11: 14 violations (7 shorts) at the west edge | top-e01, top-d11 |
-| Top utilization | | 77.4% of the core, macros included; 50,831 standard cells; die 816.0 x 236.5 um, 192,999 um2 (goal at most 197,000) | top-e01 |
+| SLVT share | at most 28% of cells | 6.5% in the tile, 0% in the top | tile-r04, top-e02 |
+| Top setup slack, SS / TT / FF | at least 0 | -27.5 ps / met / met (33 endpoints at SS, 264 ps in all: the dispatcher's edge products from the setup store's fetch registers and the scissor capture registers, and `out_ready` into a drain clock gate's enable); top-e01: -86.6 ps (180 endpoints) | top-e02, top-e01 |
+| Top hold slack, SS / TT / FF | at least 0 | +12.2 / +15.5 / -15.0 ps (2 endpoints at FF, scan hops from the scissor capture registers into the AXI scissor registers); the shift mode the same at FF, its AXI outputs met; top-e01: -23 / -52 / -86 ps, 39 AXI outputs up to -96 ps in the shift mode | top-e02, top-e01 |
+| Top port skew at `clk` | 5% of the period, 47 ps | passes at SS, TT and FF (clocks check, 13 of 13 items); top-e01: 52.3 / 62.6 / 67.3 ps | top-e02, top-e01 |
+| Top static IR drop | the top's 1.5% share of 2% | VDD 1.11%, VSS 1.13% (not run on top-e02) | top-e01 |
+| Top insertion to tile pins, spread | 395 ps, 15 ps | 360.1 ps, 7.2 ps; top-e01: 390.8 ps, 17.8 ps | top-e02, `make tiler-clock-report` |
+| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 661.3 ps, 149.7 ps (the `clk` tree without the branch matched to `axi_clk`), 388.6 ps; top-e01: 665.3 ps, 133.6 ps, 377.8 ps | top-e02, `make tiler-clock-report` |
+| Top routing | no violations | 0 router violations after the route and after the timing ECO's route, 0 global-route overflow, routing passes | top-e02 |
+| Top utilization | | 77.6% of the core, macros included; 54,942 standard cells; die 816.0 x 236.5 um, 192,999 um2 (goal at most 197,000) | top-e02 |
 | Tile models against flat timing | within 10 ps on every tile-boundary path | on top-e01 with the models it was built on: up to +62.0 ps setup and +41.4 ps hold at SS (120 of 122 pin groups over); with the models as now written: FF within 10 ps on all 122 groups (largest +9.8 ps), SS within 10 ps on every job, result and control group, and up to 15.9 ps on the scan groups' hold (28 of 122 over) | top-e01, `make flat-timing` (exploratory for the new models) |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-04, tile-r04 |
@@ -44,27 +44,27 @@ RTL freeze: the RTL is frozen as of commit `dc07a4d`, declared at commit `278725
 
 Closed:
 
-- The specification, plan, interface specification, integration notes, verification guide and review table are in [doc/](doc/), and every review finding names the test or run that covers it. The top's new clock plan was reviewed before it was routed (13 findings, doc/design_review.rst, "Clock plan review").
+- The specification, plan, interface specification, integration notes, verification guide, review table and release note are in [doc/](doc/), and every review finding names the test or run that covers it. The top's clock plan was reviewed before it was routed (13 findings, doc/design_review.rst, "Clock plan review").
 - The RTL is complete at full size with 16 lanes. The bench passes all 12 runs, among them each reset case that the requirements name (doc/verification.rst); coverage is 100% of lines and branches at both levels; CI runs the bench, mutants and coverage, and shows the bench rejecting an `in_ready` one cycle late at a full store and a core reset one cycle short.
-- The lane tile is signed off: SIGNOFF PASS (28 checks) on tile-r04 and on the tile rebuilt this session; `make tile-clock-report` meets its five targets.
+- Survivors 90 and 98 are proved unreachable from the ports (run record "Bench and mutants", bench-05): an occupancy probe shows in all 12 bench runs that neither state occurs and fails when they are forced, and an exhaustive bound shows that a job has at most 12 partial children. Both run in CI with their bad inputs.
+- The lane tile is signed off: SIGNOFF PASS (28 checks) on tile-r04 and on the tile rebuilt from an empty build folder; `make tile-clock-report` meets its five targets.
 - The views of both levels (GDS, LEF, Liberty at SS, TT and FF written one corner a session, netlist, SPEF for each sign-off corner, SDC for each mode, pin order) are written by `make tile-views` and `make tiler-views`, and each kind is read back by a short check that rejects its bad input (`make tile-lef-check` and the rest).
-- The tile's Liberty models now carry an early clock-to-output twin for hold, the tile's own derates on their checks, and tables over the clock and input transitions: in a harness of three abutting routed tiles they agree with flat timing within 3.0 ps at SS and FF, where the models as written before were optimistic by up to 38.6 ps (run record "Lane tile: timing models against flat timing", `make tile-flat-timing`).
+- The tile's Liberty models carry an early clock-to-output twin for hold, the tile's own derates on their checks, and tables over the clock and input transitions. They agree with flat timing within 10 ps on all 122 tile-boundary pin groups at SS and FF on top-e01, once flat timing also carries the tiles' own port wires on the 8,260 nets between abutting tiles (run record "Lane tile: timing models against flat timing", tile-ft03).
 - The top's floorplan is held to its targets in CI (`make tiler-check`: tiles R0 and abutted, channels 9.672 to 9.768 um, SRAM orientation and pin sides, port sides, signal layers M2 to M7, power on M8 and M9) and rejects a mirrored tile.
-- Top-e01 routes with 0 router violations; routing, IR drop, power, equivalence, gate-level simulation, corners, constraints, SDC, exceptions, macros and the function checks pass in its sign-off. Clock slew passes, where top-d11 had 7 pins over.
-- The scan shift passes on all 20 chains of every routed top, top-e01 included (`make tiler-scan`).
-- `make four-state`, `make tiler-well-taps` and `make tiler-abutting-nets` pass on top-e01 and reject their bad inputs. The last two stand in for the two 'tool:' rows below.
+- The top's clock estimate now holds to the route: top-e02's setup at SS read -70.8 ps at the tree step and -71.1 ps on the routed database, where top-e01 read -62.3 and -86.6 ps. Port skew, clock slew and data slew pass; the tile pins stand at 360.1 ps with a spread of 7.2 ps.
+- The timing ECO on the routed database is a flow stage (`make tiler-eco`). Its first session reads exactly sign-off's figures. The earlier hand ECOs rerouted the whole die because OpenRCX rewrites every wire of the database it extracts, so the stage extracts in a session of its own (run record "Top level: a timing ECO on the routed database"). On top-e02 it took hold at SS, TT and FF and the shift mode's output hold from -23.0 / -8.6 / -23.0 / -21.7 ps to +10 ps in each pass, rerouted 7,352 nets with 0 violations, and left setup at SS at -27.5 ps.
+- `make four-state`, `make tiler-well-taps` and `make tiler-abutting-nets` pass and reject their bad inputs. The last two stand in for the two 'tool:' rows below.
 
 Open (each in `signoff/pending` with its figure):
 
-- Top sign-off on top-e01: setup at SS -86.6 ps on the dispatcher's edge products (internal paths, no intake input among the 180); hold -23 / -52 / -86 ps at SS / TT / FF, at the east boundary (tile outputs into the reorder's landing registers) and, at FF, the reorder's write buffers into the mask banks, since the east strip's trees came out about 100 ps later than the tree step estimated; 39 AXI outputs miss hold by up to 96 ps in the shift mode, since the `axi_clk` registers now stand about 200 ps before the `clk` port registers; port skew 52 ps at SS (4 of 676 registers); slew 0.347 ns against 0.32 on 4 pins of a tag pipe hop.
-- Top clock targets: 3 of 9 missed (tile pin spread 17.8 ps, any flop 665.3 ps, skew 133.6 ps). The horizontal trunk stages came out 5 to 8 ps a stage later than estimated, and the vertical runs, on M5 since the global route's M7 could not hold them in the east strip, up to about 100 ps later. Next: calibrate the estimate to this route, keep the east roots' delay stages off long vertical runs, and give the middle channel's western pipe registers roots of their own (they are the latest at the tree step).
-- Flat timing on top-e01: with the tile's models that it was built on, the models are optimistic by up to 62.0 ps on setup and 41.4 ps on hold at SS. With the models as now written, timed on the same top by hand, FF agrees within 10 ps on all 122 pin groups, and SS on every job, result and control group, but the scan inputs' and outputs' hold differs by up to 15.9 ps on 28 groups; the tile's views and the top have not been rebuilt on the new models yet.
-- The hold repair on the routed database is not a flow stage yet, and the cause of the earlier attempts' full reroutes was not looked into this session, since the routed database came at its end.
-- Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. Both items fail the same way on top-e01 with signoff 1.6d.
-- `make signoff` has not run on the current flow; its last one-pass run (commit `03efa6d`) took 230 minutes. CI takes 21 to 25 minutes, over its 20-minute aim, since the tile's views now take about 6 minutes a run and the function checks 21.
+- Top sign-off on top-e02, with the timing, clock, electrical, routing and placement checks only: setup at SS -27.5 ps on 33 endpoints (the dispatcher's edge products, whose launching registers stand about 200 ps apart from their capturing ones: the scissor capture registers are matched to the `axi_clk` registers at about 380 ps and the core registers stand near 575 ps, so the fast corner's hold buffers sit on the stretch that those long paths share with short ones); hold at FF -15.0 ps on 2 scan hops from the scissor capture registers, which the last setup pass of the ECO broke after the fast hold pass had mended them. The drc, lvs, power, IR and function checks were not run on top-e02; on top-e01 they passed, lvs but for its 'tool:' row. Next: allow SLVT in the ECO's setup passes (a swap keeps the pins and wires), and hold the scissor hops in a last fast pass.
+- Top clock targets: 2 of 9 missed on top-e02 (any flop 661.3 ps against 595, skew 149.7 ps against 100). The register trees' common latency is 577.9 ps at the tree step, set by the east clock gates' roots, and the registers behind the deepest gated subtrees stand about 55 ps after their roots' mean, and 27 ps more after routing. Three attempts missed: the shared east tree (top-d07 to top-d11, 816.9 ps at best), the distribution rebuilt for latency (top-e01, 665.3 ps), and its estimate calibrated to the route (top-e02, 661.3 ps).
+- `make signoff` has not run on the current flow. Its steps now run side by side (the tile's checks beside the top's build, the top's sign-off beside its views and checks); its last one-pass run (commit `03efa6d`) took 230 minutes.
+- Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. The parasitics item fails the same way on top-e02 with signoff 1.6d; lvs was not run on it.
 - The netlist read-back fails the shift mode at both levels: the kit's Liberty passes no rising edge through `ICGx1` with its test enable held, so the registers behind clock gates are unconstrained there (sign-off reads a mended copy of that Liberty). The top's Liberty has no arc at its AXI ports, whose registers run on the `axi_clk` that the top makes inside.
-- `LANES` stays at 16, where the plan's sizing rule picks 12 (about 526,000 cells in all against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling. The top uses no SLVT cells; the dispatcher's setup misses are the first place to allow them.
-- Six top mutants survive (28 of 30 caught): three are equivalent, one keeps its coverage exclusion, and survivors 90 and 98 have no directed test yet (run record "Bench and mutants").
+- `LANES` stays at 16, where the plan's sizing rule picks 12 (about 526,000 cells in all against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling. The top uses no SLVT cells.
+- Six top mutants survive (28 of 30 caught): three are equivalent, one keeps its coverage exclusion, and survivors 90 and 98 are proved unreachable (above).
+- CI takes 34 to 37 minutes, over its 20-minute aim, with the probe runs added and the machine shared with place-and-route runs.
 
 ## Using the repository
 
@@ -79,7 +79,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME` with the ASA
 | `signoff run signoff/lane_tile.toml` | The tile's full sign-off |
 | `make tile-clock-report`, `make tile-scan` | The tile's clock targets and scan shift simulation |
 | `make tile-flat-timing` | The tile's Liberty models against the routed tile timed flat, in a harness of three abutting tiles at SS and FF, and `make tile-flat-timing-bad` shows it failing |
-| `make tiler-final` | The top to GDS on the tile's views, in `build/flow/tiler`; setup and hold are repaired after the tree step in four passes, one corner a session |
+| `make tiler-final` | The top to GDS on the tile's views, in `build/flow/tiler`; setup and hold are repaired after the tree step in four passes and the shift mode's output hold in two more, one corner a session, and again on the routed database by the timing ECO |
 | `make tiler-eco` | The timing ECO on the routed top, run by `make tiler-final` between the detailed route and the finish: slew, hold at SS, TT and FF and the shift mode's output hold, one corner a session, then one detailed route of the changed nets; it prints its before and after figures and ends with `ECO: done`. `make tiler-eco-check-bad` shows its check failing on a database with nets left unrouted |
 | `make tiler-views` | The routed top's hand-off views in `build/views_top` |
 | `make tiler-lef-check`, `tiler-gds-check`, `tiler-netlist-check`, `tiler-model-check` | The same read-backs of the top's views |
