@@ -47,8 +47,14 @@ its routed database. None is committed.
      - ``tiler.pins``
 
 Each view is read back by a short check that rejects a bad input (``make
-tile-lef-check`` and the rest, README). The integration notes give the
-outline, pins, clocks, port budgets, resets, power hookup and scan chains.
+tile-lef-check`` and the rest, README). The lane tile's views are written
+and read back. ``make tiler-views`` stops on the routed top-e02, because its
+own consistency check finds the margins that it measures up to 55.13 ps apart
+from ``write_timing_model``'s, so the top's views of this release are the
+flow's own: ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in
+``build/flow/tiler/results/asap7/tiler/base``, and the SDC files in
+``constraints/``. The integration notes give the outline, pins, clocks, port
+budgets, resets, power hookup and scan chains.
 
 Sign-off
 --------
@@ -92,9 +98,9 @@ Open items
      - 661.3 ps against 595 ps, 149.7 ps against 100 ps
      - The registers behind the deepest gated subtrees stand about 55 ps
        after their roots' mean at a common latency of 577.9 ps.
-   * - Tile models against flat timing
-     - see the run record of top-e02
-     - The models agree within 10 ps on every pin group on top-e01.
+   * - The top's views
+     - not written on the routed top
+     - ``write_views.tcl`` stops on its own consistency check (55.13 ps).
    * - 'tool:' rows
      - lvs wells, parasitics of the nets between abutting tiles
      - The sign-off command's reading of a hardened block; ``make

@@ -311,7 +311,8 @@ The top's views failed at first: ``write_views.tcl`` stopped on ``rst_n``,
 whose ``set_max_delay`` bound to the reset synchronizer's first stage gives
 ``write_timing_model`` a setup check that no register check ends, so no
 derated margin was measured for it. A check without a measured margin now
-stays as written, and the views were written again.
+stays as written (the tile's views, written again, came out byte for byte the
+same), and the second attempt stopped on the next check (section Views).
 
 What was not run
 ----------------
@@ -330,3 +331,30 @@ Next
   of setup at SS, so that hold buffers go on the short branches.
 - Bring the gated subtrees' roots earlier, so that the common latency falls
   near 540 ps and the latest flop under 595 ps.
+
+Flat timing
+-----------
+
+``make flat-timing`` on top-e02's sign-off netlist and parasitics (with
+``TOP_SIGNOFF`` pointed at that run's folder), with the tiles' port wires
+stitched on the 8,260 nets between abutting tiles:
+
+::
+
+    SS: Flat timing: model less flat, largest: setup -6.4 ps at g_row[1].g_col[0].u_lane_tile scan_in, hold +3.4 ps at g_row[0].g_col[3].u_lane_tile scan_out
+    SS: Flat timing: PASS, 122 pin groups within 10.0 ps, 6 untimed in both
+    FF: Flat timing: model less flat, largest: setup +2.3 ps at g_row[1].g_col[7].u_lane_tile scan_out, hold +2.5 ps at g_row[0].g_col[4].u_lane_tile scan_out
+    FF: Flat timing: PASS, 122 pin groups within 10.0 ps, 6 untimed in both
+
+The top was built on the tile models as now written, and they agree with flat
+timing within the specification's 10 ps on every tile-boundary pin group at
+both corners.
+
+Views
+-----
+
+``make tiler-views`` on the finished top stopped in its slow-corner session
+on the script's own consistency check: the margins that it measures with the
+derates set aside differ from ``write_timing_model``'s by up to 55.13 ps, on
+a check that was not traced in this run. No view of the routed top was
+written, and the routed top's read-backs were not run.

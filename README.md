@@ -4,7 +4,7 @@ Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record
 
 ![Routed top level, run top-e02: 816 x 236.5 um, the 16 lane tiles in two rows, the setup store SRAMs in the west end, the mask and tag banks in the east end, and the clock nets (trunks along the channels)](runs/top_route_e02.png)
 
-The block is **not signed off**. Release 1.0 (doc/release.rst) is made from the best routed top, top-e02, and states every open item. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and on the tile rebuilt from an empty build folder. The latest top, top-e02, keeps top-e01's placement and clock structure, estimates the clock wires by direction as top-e01's route gave them, feeds the middle channel's east registers along their channel, and repairs hold, slew and the shift mode's output hold on the routed database in a timing ECO stage (run record "Top level: the clock estimate taken from the route, and a timing ECO on the routed top"). It was built in main's build from commit `496e56f` through the detailed route and from commit `adf0dc5` through the ECO and the finish. It routes with 0 router violations. `signoff run` on it with the timing, clock, electrical, routing and placement checks (the drc, lvs, power, IR and function checks were not run on it) misses only setup at SS by 27.5 ps on 33 endpoints and hold at FF by 15.0 ps on 2 scan hops; port skew, clock and data slew now pass. Against top-e01: setup at SS from -86.6 to -27.5 ps, hold at SS / TT / FF from -23 / -52 / -86 ps to +12.2 / +15.5 / -15.0 ps, the shift mode's output hold from -96 ps to met, port skew from 52 ps over to passing, the tile pins from 390.8 to 360.1 ps with a spread of 7.2 ps; the latest flop (661.3 ps) and the skew (149.7 ps) still miss.
+The block is **not signed off**. Release 1.0 (doc/release.rst) is made from the best routed top, top-e02, and states every open item. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and on the tile rebuilt from an empty build folder. The latest top, top-e02, keeps top-e01's placement and clock structure, estimates the clock wires by direction as top-e01's route gave them, feeds the middle channel's east registers along their channel, and repairs hold, slew and the shift mode's output hold on the routed database in a timing ECO stage (run record "Top level: the clock estimate taken from the route, and a timing ECO on the routed top"). It was built in main's build from commit `496e56f` through the detailed route and from commit `adf0dc5` through the ECO and the finish. It routes with 0 router violations. `signoff run` on it with the timing, clock, electrical, routing and placement checks (the drc, lvs, power, IR and function checks were not run on it) misses only setup at SS by 27.5 ps on 33 endpoints and hold at FF by 15.0 ps on 2 scan hops, with parasitics open on its 'tool:' row; port skew, clock and data slew now pass, and the tile models agree with flat timing within 10 ps at SS and FF. Against top-e01: setup at SS from -86.6 to -27.5 ps, hold at SS / TT / FF from -23 / -52 / -86 ps to +12.2 / +15.5 / -15.0 ps, the shift mode's output hold from -96 ps to met, port skew from 52 ps over to passing, the tile pins from 390.8 to 360.1 ps with a spread of 7.2 ps; the latest flop (661.3 ps) and the skew (149.7 ps) still miss.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 661.3 ps, 149.7 ps (the `clk` tree without the branch matched to `axi_clk`), 388.6 ps; top-e01: 665.3 ps, 133.6 ps, 377.8 ps | top-e02, `make tiler-clock-report` |
 | Top routing | no violations | 0 router violations after the route and after the timing ECO's route, 0 global-route overflow, routing passes | top-e02 |
 | Top utilization | | 77.6% of the core, macros included; 54,942 standard cells; die 816.0 x 236.5 um, 192,999 um2 (goal at most 197,000) | top-e02 |
-| Tile models against flat timing | within 10 ps on every tile-boundary path | on top-e01 with the models it was built on: up to +62.0 ps setup and +41.4 ps hold at SS (120 of 122 pin groups over); with the models as now written: FF within 10 ps on all 122 groups (largest +9.8 ps), SS within 10 ps on every job, result and control group, and up to 15.9 ps on the scan groups' hold (28 of 122 over) | top-e01, `make flat-timing` (exploratory for the new models) |
+| Tile models against flat timing | within 10 ps on every tile-boundary path | on top-e02: all 122 pin groups within 10 ps at SS (largest setup -6.4 ps, hold +3.4 ps) and at FF (+2.3 ps, +2.5 ps); top-e01 on the models it was built on: up to +62.0 ps setup and +41.4 ps hold at SS | top-e02, `make flat-timing` |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-04, tile-r04 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | bench-03, tile-r04 |
@@ -53,6 +53,7 @@ Closed:
 - The top's floorplan is held to its targets in CI (`make tiler-check`: tiles R0 and abutted, channels 9.672 to 9.768 um, SRAM orientation and pin sides, port sides, signal layers M2 to M7, power on M8 and M9) and rejects a mirrored tile.
 - The top's clock estimate now holds to the route: top-e02's setup at SS read -70.8 ps at the tree step and -71.1 ps on the routed database, where top-e01 read -62.3 and -86.6 ps. Port skew, clock slew and data slew pass; the tile pins stand at 360.1 ps with a spread of 7.2 ps.
 - The timing ECO on the routed database is a flow stage (`make tiler-eco`). Its first session reads exactly sign-off's figures. The earlier hand ECOs rerouted the whole die because OpenRCX rewrites every wire of the database it extracts, so the stage extracts in a session of its own (run record "Top level: a timing ECO on the routed database"). On top-e02 it took hold at SS, TT and FF and the shift mode's output hold from -23.0 / -8.6 / -23.0 / -21.7 ps to +10 ps in each pass, rerouted 7,352 nets with 0 violations, and left setup at SS at -27.5 ps.
+- `make flat-timing` passes on top-e02: the tile's models agree with flat timing within 10 ps on all 122 pin groups at SS and FF.
 - `make four-state`, `make tiler-well-taps` and `make tiler-abutting-nets` pass and reject their bad inputs. The last two stand in for the two 'tool:' rows below.
 
 Open (each in `signoff/pending` with its figure):
@@ -61,6 +62,7 @@ Open (each in `signoff/pending` with its figure):
 - Top clock targets: 2 of 9 missed on top-e02 (any flop 661.3 ps against 595, skew 149.7 ps against 100). The register trees' common latency is 577.9 ps at the tree step, set by the east clock gates' roots, and the registers behind the deepest gated subtrees stand about 55 ps after their roots' mean, and 27 ps more after routing. Three attempts missed: the shared east tree (top-d07 to top-d11, 816.9 ps at best), the distribution rebuilt for latency (top-e01, 665.3 ps), and its estimate calibrated to the route (top-e02, 661.3 ps).
 - `make signoff` has not run on the current flow. Its steps now run side by side (the tile's checks beside the top's build, the top's sign-off beside its views and checks); its last one-pass run (commit `03efa6d`) took 230 minutes.
 - Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. The parasitics item fails the same way on top-e02 with signoff 1.6d; lvs was not run on it.
+- `make tiler-views` stops on the routed top-e02: its own consistency check finds the margins that it measures up to 55.13 ps apart from `write_timing_model`'s, so no view of the routed top is written, and the routed top's read-backs have not run. The views of the placed top pass their read-backs in CI. The scan shift simulation of top-e02 had not ended when these figures were committed.
 - The netlist read-back fails the shift mode at both levels: the kit's Liberty passes no rising edge through `ICGx1` with its test enable held, so the registers behind clock gates are unconstrained there (sign-off reads a mended copy of that Liberty). The top's Liberty has no arc at its AXI ports, whose registers run on the `axi_clk` that the top makes inside.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (about 526,000 cells in all against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling. The top uses no SLVT cells.
 - Six top mutants survive (28 of 30 caught): three are equivalent, one keeps its coverage exclusion, and survivors 90 and 98 are proved unreachable (above).
