@@ -4,7 +4,7 @@ Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record
 
 ![Routed top level, run top-e02: 816 x 236.5 um, the 16 lane tiles in two rows, the setup store SRAMs in the west end, the mask and tag banks in the east end, and the clock nets (trunks along the channels)](runs/top_route_e02.png)
 
-The block is **not signed off**. Release 1.0 (doc/release.rst) is made from the best routed top, top-e02, and states every open item. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and on the tile rebuilt from an empty build folder. The latest top, top-e02, keeps top-e01's placement and clock structure, estimates the clock wires by direction as top-e01's route gave them, feeds the middle channel's east registers along their channel, and repairs hold, slew and the shift mode's output hold on the routed database in a timing ECO stage (run record "Top level: the clock estimate taken from the route, and a timing ECO on the routed top"). It was built in main's build from commit `496e56f` through the detailed route and from commit `adf0dc5` through the ECO and the finish. It routes with 0 router violations. `signoff run` on it with the timing, clock, electrical, routing and placement checks (the drc, lvs, power, IR and function checks were not run on it) misses only setup at SS by 27.5 ps on 33 endpoints and hold at FF by 15.0 ps on 2 scan hops, with parasitics open on its 'tool:' row; port skew, clock and data slew now pass, and the tile models agree with flat timing within 10 ps at SS and FF. Against top-e01: setup at SS from -86.6 to -27.5 ps, hold at SS / TT / FF from -23 / -52 / -86 ps to +12.2 / +15.5 / -15.0 ps, the shift mode's output hold from -96 ps to met, port skew from 52 ps over to passing, the tile pins from 390.8 to 360.1 ps with a spread of 7.2 ps; the latest flop (661.3 ps) and the skew (149.7 ps) still miss.
+The block is **not signed off**. Release 1.0 is commit `d62461b` (tag `release-1.0`, note in doc/release.rst): it is made from the best routed top, top-e02, and states every open item. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and on the tile rebuilt from an empty build folder. The latest top, top-e02, keeps top-e01's placement and clock structure, estimates the clock wires by direction as top-e01's route gave them, feeds the middle channel's east registers along their channel, and repairs hold, slew and the shift mode's output hold on the routed database in a timing ECO stage (run record "Top level: the clock estimate taken from the route, and a timing ECO on the routed top"). It was built in main's build from commit `496e56f` through the detailed route and from commit `adf0dc5` through the ECO and the finish. It routes with 0 router violations. `signoff run` on it with the timing, clock, electrical, routing and placement checks (the drc, lvs, power, IR and function checks were not run on it) misses only setup at SS by 27.5 ps on 33 endpoints and hold at FF by 15.0 ps on 2 scan hops, with parasitics open on its 'tool:' row; port skew, clock and data slew now pass, and the tile models agree with flat timing within 10 ps at SS and FF. Against top-e01: setup at SS from -86.6 to -27.5 ps, hold at SS / TT / FF from -23 / -52 / -86 ps to +12.2 / +15.5 / -15.0 ps, the shift mode's output hold from -96 ps to met, port skew from 52 ps over to passing, the tile pins from 390.8 to 360.1 ps with a spread of 7.2 ps; the latest flop (661.3 ps) and the skew (149.7 ps) still miss.
 
 ## Targets and results
 
