@@ -305,7 +305,8 @@ Own checks
 On the finished database: ``make tiler-well-taps`` passed (4,164 merged
 n-wells, 0 without a tap) and ``make tiler-abutting-nets`` passed (8,260
 signal nets without a wire, all joining touching tile pins); they stand in
-for the two 'tool:' rows.
+for the two 'tool:' rows. ``make tiler-scan`` shifted 5,016 bits through
+each of the 20 chains and got them all back (SCAN SHIFT PASS, 518 s).
 
 The top's views failed at first: ``write_views.tcl`` stopped on ``rst_n``,
 whose ``set_max_delay`` bound to the reset synchronizer's first stage gives

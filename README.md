@@ -53,6 +53,7 @@ Closed:
 - The top's floorplan is held to its targets in CI (`make tiler-check`: tiles R0 and abutted, channels 9.672 to 9.768 um, SRAM orientation and pin sides, port sides, signal layers M2 to M7, power on M8 and M9) and rejects a mirrored tile.
 - The top's clock estimate now holds to the route: top-e02's setup at SS read -70.8 ps at the tree step and -71.1 ps on the routed database, where top-e01 read -62.3 and -86.6 ps. Port skew, clock slew and data slew pass; the tile pins stand at 360.1 ps with a spread of 7.2 ps.
 - The timing ECO on the routed database is a flow stage (`make tiler-eco`). Its first session reads exactly sign-off's figures. The earlier hand ECOs rerouted the whole die because OpenRCX rewrites every wire of the database it extracts, so the stage extracts in a session of its own (run record "Top level: a timing ECO on the routed database"). On top-e02 it took hold at SS, TT and FF and the shift mode's output hold from -23.0 / -8.6 / -23.0 / -21.7 ps to +10 ps in each pass, rerouted 7,352 nets with 0 violations, and left setup at SS at -27.5 ps.
+- The scan shift passes on all 20 chains of top-e02 (`make tiler-scan`).
 - `make flat-timing` passes on top-e02: the tile's models agree with flat timing within 10 ps on all 122 pin groups at SS and FF.
 - `make four-state`, `make tiler-well-taps` and `make tiler-abutting-nets` pass and reject their bad inputs. The last two stand in for the two 'tool:' rows below.
 
@@ -62,7 +63,7 @@ Open (each in `signoff/pending` with its figure):
 - Top clock targets: 2 of 9 missed on top-e02 (any flop 661.3 ps against 595, skew 149.7 ps against 100). The register trees' common latency is 577.9 ps at the tree step, set by the east clock gates' roots, and the registers behind the deepest gated subtrees stand about 55 ps after their roots' mean, and 27 ps more after routing. Three attempts missed: the shared east tree (top-d07 to top-d11, 816.9 ps at best), the distribution rebuilt for latency (top-e01, 665.3 ps), and its estimate calibrated to the route (top-e02, 661.3 ps).
 - `make signoff` has not run on the current flow. Its steps now run side by side (the tile's checks beside the top's build, the top's sign-off beside its views and checks); its last one-pass run (commit `03efa6d`) took 230 minutes.
 - Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. The parasitics item fails the same way on top-e02 with signoff 1.6d; lvs was not run on it.
-- `make tiler-views` stops on the routed top-e02: its own consistency check finds the margins that it measures up to 55.13 ps apart from `write_timing_model`'s, so no view of the routed top is written, and the routed top's read-backs have not run. The views of the placed top pass their read-backs in CI. The scan shift simulation of top-e02 had not ended when these figures were committed.
+- `make tiler-views` stops on the routed top-e02: its own consistency check finds the margins that it measures up to 55.13 ps apart from `write_timing_model`'s, so no view of the routed top is written, and the routed top's read-backs have not run. The views of the placed top pass their read-backs in CI.
 - The netlist read-back fails the shift mode at both levels: the kit's Liberty passes no rising edge through `ICGx1` with its test enable held, so the registers behind clock gates are unconstrained there (sign-off reads a mended copy of that Liberty). The top's Liberty has no arc at its AXI ports, whose registers run on the `axi_clk` that the top makes inside.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (about 526,000 cells in all against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling. The top uses no SLVT cells.
 - Six top mutants survive (28 of 30 caught): three are equivalent, one keeps its coverage exclusion, and survivors 90 and 98 are proved unreachable (above).
