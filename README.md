@@ -59,7 +59,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- Top sign-off on top-e02, with the timing, clock, electrical, routing and placement checks only: setup at SS -27.5 ps on 33 endpoints (the dispatcher's edge products, whose launching registers stand about 200 ps apart from their capturing ones: the scissor capture registers are matched to the `axi_clk` registers at about 380 ps and the core registers stand near 575 ps, so the fast corner's hold buffers sit on the stretch that those long paths share with short ones); hold at FF -15.0 ps on 2 scan hops from the scissor capture registers, which the last setup pass of the ECO broke after the fast hold pass had mended them. The drc, lvs, power, IR and function checks were not run on top-e02; on top-e01 they passed, lvs but for its 'tool:' row. Next: allow SLVT in the ECO's setup passes (a swap keeps the pins and wires), and hold the scissor hops in a last fast pass.
+- Top sign-off on top-e02, with the timing, clock, electrical, routing and placement checks only: setup at SS -27.5 ps on 33 endpoints (the dispatcher's edge products, from the setup store's fetch registers and from the scissor capture registers, and `out_ready` into a drain clock gate; the scissor capture registers are matched to the `axi_clk` registers at about 380 ps while the core registers stand near 575 ps, so the fast corner's hold buffers sit on the stretch that their long paths share with short ones, and the edge products' logic is about 800 ps deep); hold at FF -15.0 ps on 2 scan hops from the scissor capture registers, which the last setup pass of the ECO broke after the fast hold pass had mended them. The drc, lvs, power, IR and function checks were not run on top-e02; on top-e01 they passed, lvs but for its 'tool:' row. Next: allow SLVT in the ECO's setup passes (a swap keeps the pins and wires), and hold the scissor hops in a last fast pass.
 - Top clock targets: 2 of 9 missed on top-e02 (any flop 661.3 ps against 595, skew 149.7 ps against 100). The register trees' common latency is 577.9 ps at the tree step, set by the east clock gates' roots, and the registers behind the deepest gated subtrees stand about 55 ps after their roots' mean, and 27 ps more after routing. Three attempts missed: the shared east tree (top-d07 to top-d11, 816.9 ps at best), the distribution rebuilt for latency (top-e01, 665.3 ps), and its estimate calibrated to the route (top-e02, 661.3 ps).
 - `make signoff` has not run on the current flow. Its steps now run side by side (the tile's checks beside the top's build, the top's sign-off beside its views and checks); its last one-pass run (commit `03efa6d`) took 230 minutes.
 - Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. The parasitics item fails the same way on top-e02 with signoff 1.6d; lvs was not run on it.
