@@ -8,8 +8,9 @@ east strip and the west end by up to about 100 ps, so that the east trees
 stood late, the boundary registers missed hold, the latest flop stood at
 665.3 ps and the skew at 133.6 ps. top-e02 keeps top-e01's placement and
 structure, takes the estimate from that route, and adds a timing ECO stage
-on the routed database. It was built from commit ``496e56f`` in main's
-build, on the tile views as now written. Figures marked "estimate" are the
+on the routed database. It was built in main's build from commit
+``496e56f`` through the detailed route and from commit ``adf0dc5`` through
+the timing ECO and the finish, on the tile views as now written. Figures marked "estimate" are the
 flow's own timing on placement parasitics, "exploratory" marks sessions run
 by hand.
 
