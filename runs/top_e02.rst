@@ -1,5 +1,5 @@
 Top level: the clock estimate taken from the route, and a timing ECO on the routed top (top-e02)
-==============================================================================================
+================================================================================================
 
 This record follows "Top level: a clock distribution built for latency"
 (top-e01). top-e01's routed clock came out later than the tree step had
