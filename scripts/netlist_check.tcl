@@ -45,11 +45,85 @@ if { [llength $spef_files] == 0 } {
   exit 1
 }
 
-# Read the slow corner's cells and link
-suppress_msg 1212
-foreach library $::env(CHECK_LIBS) {
-  read_liberty [existing_file $library]
+# Leave out the clock gates' conditional output arcs
+# The kit's ICG Liberty gives GCLK a falling arc alone under (ENA) + (!ENA * SE), and OpenSTA turns
+# off the unconditional arc, the only one that rises, where that condition is held true. The shift
+# mode holds SE high, so the gates are read from a copy without those arcs, to time them through the
+# unconditional arc as the functional mode does rather than leave every register behind them unclocked.
+proc mend_clock_gates { text } {
+  set kept {}
+  set group {}
+  set group_depth -1
+  set depth 0
+  set cell ""
+  set gating 0
+  set dropped 0
+  foreach line [split $text "\n"] {
+    set change [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
+    if { $group_depth >= 0 } {
+      lappend group $line
+      incr depth $change
+      if { $depth == $group_depth } {
+        set body [join $group "\n"]
+        if { [regexp {\n\s*when\s*:} $body] && [regexp {timing_type\s*:\s*combinational_(rise|fall)} $body] } {
+          incr dropped
+        } else {
+          lappend kept {*}$group
+        }
+        set group_depth -1
+      }
+      continue
+    }
+    if { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell] } {
+      set gating 0
+    }
+    if { [regexp {^\s*clock_gating_integrated_cell\s*:} $line] } {
+      set gating 1
+      dict set ::gate_cells $cell 1
+    }
+    if { $gating && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line] } {
+      set group [list $line]
+      set group_depth $depth
+      incr depth $change
+      continue
+    }
+    lappend kept $line
+    incr depth $change
+  }
+  return [list [join $kept "\n"] $dropped]
 }
+
+# Read the slow corner's cells, the clock gates from a mended copy, and link
+suppress_msg 1212
+if { ![info exists ::env(CHECK_OUT)] } {
+  say "FAIL, no output folder named for the clock gates' Liberty"
+  exit 1
+}
+set check_out $::env(CHECK_OUT)
+file mkdir $check_out
+set gate_cells {}
+set gate_arcs 0
+foreach library $::env(CHECK_LIBS) {
+  set channel [open [existing_file $library] rb]
+  set text [read $channel]
+  close $channel
+  if { [string match "*.gz" $library] } {
+    set text [zlib gunzip $text]
+  }
+  if { ![string match "*clock_gating_integrated_cell*" $text] } {
+    read_liberty $library
+    continue
+  }
+  lassign [mend_clock_gates $text] text dropped
+  incr gate_arcs $dropped
+  regsub {\.gz$} [file tail $library] {} name
+  set copy [file join $check_out [file rootname $name]_gates.lib]
+  set channel [open $copy wb]
+  puts -nonewline $channel $text
+  close $channel
+  read_liberty $copy
+}
+say "[dict size $gate_cells] clock gate cells read with $gate_arcs conditional output arcs left out"
 read_verilog $netlist
 link_design $design
 say "$design linked from $netlist, [llength [get_cells *]] instances at the top"
@@ -152,6 +226,48 @@ verdict "constraints $mode" [expr { [llength $warning_lines] == 0 }] \
   [expr { [llength $warning_lines] ? "[llength $warning_lines] warnings: [join [lrange $warning_lines 0 4] {; }]"
           : "[file tail $sdc] read, every command matched" }]
 say "constraints read, [llength [all_clocks]] clocks"
+
+# Check that the mode holds every scan enable
+# The functional mode holds scan enable low and the shift mode high, at every scan flop and clock gate.
+set enable_values {func 0 shift 1}
+if { ![dict exists $enable_values $mode] } {
+  verdict "scan enable $mode" 0 "no scan enable value known for the mode"
+} else {
+  set enable_pins [get_pins -quiet */SE]
+  set loose {}
+  foreach pin $enable_pins {
+    if { [sta::pin_sim_logic_value $pin] ne [dict get $enable_values $mode] } {
+      lappend loose [get_full_name $pin]
+    }
+  }
+  verdict "scan enable $mode" [expr { [llength $enable_pins] > 0 && [llength $loose] == 0 }] \
+    [expr { [llength $loose] ? "[llength $loose] of [llength $enable_pins] SE pins not held at [dict get $enable_values $mode]: [join [lrange $loose 0 4] {, }]"
+            : "[llength $enable_pins] SE pins held at [dict get $enable_values $mode]" }]
+}
+
+# Check that every clock gate passes a rising clock edge
+set gates {}
+set closed {}
+foreach cell [dict keys $gate_cells] {
+  foreach gate [get_cells -quiet -filter "ref_name == $cell" *] {
+    lappend gates $gate
+    set rising 0
+    foreach output [get_pins -quiet -of_objects $gate -filter "direction == output"] {
+      sta::redirect_string_begin
+      report_arrival $output
+      set arrivals [sta::redirect_string_end]
+      if { [regexp {\) r -?[0-9]} $arrivals] } {
+        set rising 1
+      }
+    }
+    if { !$rising } {
+      lappend closed [get_full_name $gate]
+    }
+  }
+}
+verdict "clock gates $mode" [expr { [llength $closed] == 0 }] \
+  [expr { [llength $closed] ? "[llength $closed] of [llength $gates] pass no rising clock edge: [join [lrange $closed 0 4] {, }]"
+          : "[llength $gates] pass a rising clock edge" }]
 
 # Look for unconstrained endpoints
 sta::redirect_string_begin

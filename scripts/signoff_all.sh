@@ -61,6 +61,10 @@ step tile-gds-check-rejects scripts/expect_reject.sh '^FAIL  pin labels: 1 of [0
 step tile-netlist-check make tile-netlist-check
 step tile-netlist-check-rejects scripts/expect_reject.sh '^FAIL  parasitics no_net_SS.spef: 1 drivers without full parasitics' \
   make tile-netlist-check-bad
+step tile-netlist-check-gate-rejects scripts/expect_reject.sh '^FAIL  clock gates shift: 1 of [0-9]+ pass no rising clock edge: ' \
+  make tile-netlist-check-gate-bad
+step tile-netlist-check-enable-rejects scripts/expect_reject.sh '^FAIL  scan enable shift: [0-9]+ of [0-9]+ SE pins not held at 1' \
+  make tile-netlist-check-enable-bad
 step tile-model-check make tile-model-check NUM_CORES="$cores"
 step tile-model-check-rejects scripts/expect_reject.sh '^FAIL  res_out: no path in the model$' \
   make tile-model-check-bad

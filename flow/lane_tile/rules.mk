@@ -159,7 +159,8 @@ SS_CELL_LIBS := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_NLDM
 SIGNOFF_CORNERS := SS TT FF
 
 .PHONY: tile-lef-check tile-lef-check-bad tile-gds-check tile-gds-check-bad tile-netlist-check \
-  tile-netlist-check-bad tile-model-check tile-model-check-bad
+  tile-netlist-check-bad tile-netlist-check-gate-bad tile-netlist-check-enable-bad \
+  tile-model-check tile-model-check-bad
 tile-lef-check:
 	openroad -python -exit -no_splash $(PROJECT_ROOT)/scripts/lef_check.py --lef $(TILE_VIEWS)/lane_tile.lef \
 	  --odb $(TILE_VIEW_ODB) --config $(TILE_CONFIG)
@@ -188,7 +189,8 @@ tile-gds-check-bad:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/gds_check.py --gds $(TILE_READBACK)/no_label.gds --summary $(TILE_READBACK)/layout.json
 
 # Read the netlist with each corner's SPEF and each mode's SDC in OpenSTA
-TILE_NETLIST_CHECK = CHECK_DESIGN=lane_tile CHECK_NETLIST=$(TILE_VIEWS)/lane_tile.v CHECK_LIBS="$(SS_CELL_LIBS)"
+TILE_NETLIST_CHECK = CHECK_DESIGN=lane_tile CHECK_NETLIST=$(TILE_VIEWS)/lane_tile.v CHECK_LIBS="$(SS_CELL_LIBS)" \
+  CHECK_OUT=$(TILE_READBACK)
 tile-netlist-check:
 	status=0; for mode in $(TILE_MODES); do \
 	  $(TILE_NETLIST_CHECK) CHECK_MODE=$$mode CHECK_SDC=$(TILE_VIEWS)/lane_tile_$$mode.sdc \
@@ -203,6 +205,22 @@ tile-netlist-check-bad:
 	  --out $(TILE_READBACK)/no_net_SS.spef
 	$(TILE_NETLIST_CHECK) CHECK_MODE=func CHECK_SDC=$(TILE_VIEWS)/lane_tile_func.sdc CHECK_SPEF=$(TILE_READBACK)/no_net_SS.spef \
 	  sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/netlist_check.tcl
+
+# Show the shift mode rejecting a netlist with one clock gate's clock input left open
+tile-netlist-check-gate-bad:
+	mkdir -p $(TILE_READBACK)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/tests/faults/cut_gate_clock.py --netlist $(TILE_VIEWS)/lane_tile.v \
+	  --out $(TILE_READBACK)/open_gate_clock.v
+	$(TILE_NETLIST_CHECK) CHECK_NETLIST=$(TILE_READBACK)/open_gate_clock.v CHECK_MODE=shift \
+	  CHECK_SDC=$(TILE_VIEWS)/lane_tile_shift.sdc CHECK_SPEF=$(TILE_VIEWS)/lane_tile_SS.spef \
+	  sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/netlist_check.tcl
+
+# Show the shift mode rejecting its constraints without the scan enable held
+tile-netlist-check-enable-bad:
+	mkdir -p $(TILE_READBACK)
+	grep -v '^set_case_analysis' $(TILE_VIEWS)/lane_tile_shift.sdc > $(TILE_READBACK)/loose_enable_shift.sdc
+	$(TILE_NETLIST_CHECK) CHECK_MODE=shift CHECK_SDC=$(TILE_READBACK)/loose_enable_shift.sdc \
+	  CHECK_SPEF=$(TILE_VIEWS)/lane_tile_SS.spef sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/netlist_check.tcl
 
 # Time the tile's Liberty in a wrapper at each port group against the tile's own timing
 # The tile's own figures come from the views' database in a session a corner, as the views do.

@@ -358,7 +358,8 @@ tiler-gds-check-bad:
 
 # Read the netlist with each corner's SPEF and each mode's SDC in OpenSTA, the tiles as their slow model
 # The nets between abutting tile pins have no wire, so they pass unannotated when only tile pins are on them.
-TILER_NETLIST_CHECK = CHECK_DESIGN=tiler CHECK_NETLIST=$(TILER_VIEWS)/tiler.v CHECK_LIBS="$(SS_TOP_LIBS)" CHECK_BLOCKS=lane_tile
+TILER_NETLIST_CHECK = CHECK_DESIGN=tiler CHECK_NETLIST=$(TILER_VIEWS)/tiler.v CHECK_LIBS="$(SS_TOP_LIBS)" CHECK_BLOCKS=lane_tile \
+  CHECK_OUT=$(TILER_READBACK)
 tiler-netlist-check:
 	status=0; for mode in func shift; do \
 	  $(TILER_NETLIST_CHECK) CHECK_MODE=$$mode CHECK_SDC=$(TILER_VIEWS)/tiler_$$mode.sdc \
