@@ -89,7 +89,48 @@ if { $::env(MODEL_PHASE) eq "own" } {
     }
   }
   trace add execution source leave clock_port_reference
+
+  # Define a clock made inside the block on its master's port
+  # The model relates the arcs of that clock's registers to the master's port, so its edges and
+  # budgets count from that port here too. Its registers still see it through the clock gate and
+  # tree that make it, and its paths to and from the master are false, since each port is timed
+  # against one clock.
+  proc port_masters { port } {
+    set masters {}
+    foreach clock [all_clocks] {
+      set sources [lmap pin [get_property $clock sources] { get_full_name $pin }]
+      if { ![get_property $clock is_generated] && [get_full_name $port] in $sources } {
+        lappend masters [get_name $clock]
+      }
+    }
+    return $masters
+  }
+  set moved_clocks {}
+  rename ::create_generated_clock ::model_create_generated_clock
+  proc ::create_generated_clock { args } {
+    set source [lindex $args [expr { [lsearch -exact $args -source] + 1 }]]
+    set masters [port_masters $source]
+    if { [llength [get_ports -quiet $source]] == 0 || [llength $masters] != 1 } {
+      return [::model_create_generated_clock {*}$args]
+    }
+    lappend ::moved_clocks [lindex $args [expr { [lsearch -exact $args -name] + 1 }]] [lindex $masters 0]
+    ::model_create_generated_clock {*}[lrange $args 0 end-1] -master_clock [lindex $masters 0] -add $source
+  }
+
+  # Read the constraints without their driving cells, as the views do
+  # set_drive does not replace a driving cell, and the wrapper drives the model's pins ideally.
+  rename ::set_driving_cell ::model_set_driving_cell
+  proc ::set_driving_cell { args } {}
   read_sdc $::env(CONSTRAINTS_SDC)
+  rename ::set_driving_cell {}
+  rename ::model_set_driving_cell ::set_driving_cell
+  rename ::create_generated_clock {}
+  rename ::model_create_generated_clock ::create_generated_clock
+  foreach {name master} $moved_clocks {
+    set_false_path -from [get_clocks $master] -to [get_clocks $name]
+    set_false_path -from [get_clocks $name] -to [get_clocks $master]
+    say "$name defined on the port of $master"
+  }
   set_drive 0 [all_inputs]
   if { $routed } {
     read_spef $spef
@@ -105,9 +146,10 @@ if { $::env(MODEL_PHASE) eq "own" } {
   report_worst_slack -min -digits 1
 
   # Write the port constraints for the wrapper
-  # Only commands on ports and clocks carry over. A clock made inside the block becomes a virtual
-  # clock of the same waveform, since the model has no pin for it. Propagation carries over too,
-  # because an ideal clock takes the model's clock tree delay off its arcs.
+  # Only commands on ports and clocks carry over, and the derates, since the model's delay arcs are
+  # written without them for the level that reads the model to derate. A clock without a port
+  # becomes a virtual clock of the same waveform. Propagation carries over too, because an ideal
+  # clock takes the model's clock tree delay off its arcs.
   set written $out_dir/${design}_${corner}_written.sdc
   write_sdc -no_timestamp -digits 4 $written
   set channel [open $written]
@@ -117,16 +159,16 @@ if { $::env(MODEL_PHASE) eq "own" } {
   set clock_ports {}
   foreach clock [all_clocks] {
     set sources [lmap source [get_property $clock sources] { get_full_name $source }]
-    if { [get_property $clock is_generated] || [llength [get_ports -quiet $sources]] == 0 } {
+    if { [llength [get_ports -quiet $sources]] == 0 } {
       set waveform [lmap edge [$clock waveform] { format %.4f [sta::time_sta_ui $edge] }]
       lappend kept [format "create_clock -name %s -period %.4f -waveform {%s}" \
         [get_name $clock] [get_property $clock period] $waveform]
-    } else {
+    } elseif { ![get_property $clock is_generated] } {
       lappend clock_ports {*}$sources
     }
   }
   foreach line [split $text "\n"] {
-    if { ![regexp {^(create_clock|set_clock_uncertainty|set_input_delay|set_output_delay|set_load|set_drive|set_input_transition|set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_case_analysis|set_propagated_clock)\s} $line] } {
+    if { ![regexp {^(create_clock|create_generated_clock|set_timing_derate|set_clock_uncertainty|set_input_delay|set_output_delay|set_load|set_drive|set_input_transition|set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_case_analysis|set_propagated_clock)\s} $line] } {
       continue
     }
     if { [regexp {get_(pins|cells|nets|lib_cells|lib_pins)} $line] } {
