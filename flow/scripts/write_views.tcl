@@ -26,6 +26,22 @@ foreach command $port_commands {
   rename ::$command {}
   rename ::views_$command ::$command
 }
+
+# Time the registers of a clock made inside the block from the clock port that feeds it
+# write_timing_model writes arcs only for clocks defined on ports, so it wrote none at the top's
+# AXI ports, whose registers run on axi_clk from the divider's clock gate. Without the generated
+# clock the master clock reaches those registers through the same gate and tree, and their arcs
+# relate to the master's port like every other.
+proc remove_inner_clocks {} {
+  foreach clock [all_clocks] {
+    set sources [lmap source [get_property $clock sources] { get_full_name $source }]
+    if { [get_property $clock is_generated] && [llength [get_ports -quiet $sources]] == 0 } {
+      puts "Views: [get_name $clock] timed from its master's port"
+      delete_generated_clock $clock
+    }
+  }
+}
+remove_inner_clocks
 set_input_transition 0 [all_inputs]
 set_load 0 [all_outputs]
 set_clock_uncertainty 0 [all_clocks]
@@ -212,11 +228,18 @@ delete_clock [get_clocks views_input]
 # and set_drive does not replace a driving cell: with it, the routed top's scan inputs' margins came
 # out up to 55.13 ps apart from those measured above (top-e02), so the driving cells are left out as
 # the constraints are read.
-rename ::set_driving_cell ::views_set_driving_cell
-proc ::set_driving_cell { args } {}
+# The port delays are left out too, since write_timing_model sets them aside and a clock that an
+# input delay with a reference pin names can't be deleted safely.
+foreach command $port_commands {
+  rename ::$command ::views_$command
+  proc ::$command { args } {}
+}
 read_sdc $::env(CONSTRAINTS_SDC)
-rename ::set_driving_cell {}
-rename ::views_set_driving_cell ::set_driving_cell
+foreach command $port_commands {
+  rename ::$command {}
+  rename ::views_$command ::$command
+}
+remove_inner_clocks
 set_drive 0 [all_inputs]
 # Leave every output unloaded, since write_timing_model times its clock-to-output delays at the
 # constraints' load and then adds its load axis on top of that.
