@@ -373,23 +373,37 @@ bad input that it must reject.
    * - ``tile-netlist-check``, ``tiler-netlist-check``
      - The netlist with every SPEF and each mode's SDC in OpenSTA
      - A driver with a net lacks parasitics, an SDC command matches nothing,
-       or an endpoint is unconstrained.
+       an endpoint is unconstrained, a scan enable pin is not held by the
+       mode, or a clock gate passes no rising clock edge.
    * - ``tile-model-check``, ``tiler-model-check``
      - The Liberty of each corner in a wrapper
      - A port group can't be timed in the model or in the level itself.
 
 The clock tree's load cells have outputs without a net, and the nets that
 join two abutting tile pins in the top have no wire, so both pass the
-netlist read-back unannotated. Note that the kit's ``ICGx1`` Liberty stops
-the rising edge at every clock gate once the shift mode holds ``SE`` high, so
-the registers behind the gates are unconstrained in that mode.
+netlist read-back unannotated. The kit's ``ICGx1`` Liberty gives ``GCLK``
+two conditional arcs that pass only a falling edge, and once the shift mode
+holds ``SE`` high OpenSTA drops the unconditional arc for them, so no rising
+edge passes the gate. The read-back therefore reads the clock gates from its
+own copy of that Liberty without the conditional arcs. A timer that reads the
+kit's Liberty as it is leaves the registers behind the gates unconstrained in
+the shift mode.
 
 The Liberty read-back times each port group (the ports of one name without
 the bit index) of the level's own database and of its model in a wrapper,
 with the same port constraints counted from the clock edge at the port and
 the clocks propagated, and writes the worst setup and hold slack of both and
 their difference to ``build/readback/NAME/NAME_CORNER.txt``. No limit is set
-on the difference. A clock made inside the level (the top's ``axi_clk``)
-stands as a virtual clock of the same waveform in the wrapper. On the placed
-top, ``write_timing_model`` wrote no arc at the AXI ports, whose registers
-run on ``axi_clk``.
+on the difference. The wrapper applies the constraints' 5% derates, since the
+model's arcs are written underated for the parent to derate, and the level's
+own timing is read without the constraints' driving cells, as the views are
+written.
+
+``write_timing_model`` writes arcs only for clocks defined on ports, so the
+views script times the registers of ``axi_clk``, which the top makes on the
+divider's clock gate, from the ``clk`` port through that gate. The AXI ports'
+arcs in the top's Liberty therefore relate to ``clk``, and a parent must time
+them against a clock of ``axi_clk``'s waveform on ``clk`` (edges 1, 2 and 5),
+or as two-cycle paths of ``clk``. The resets' ``set_max_delay
+-ignore_clock_latency`` has no Liberty form, so their groups read several
+hundred picoseconds apart in the read-back.

@@ -749,3 +749,53 @@ tree and routing.
      - drc passes
      - SIGNOFF OPEN: 27 checks pass, lvs and parasitics open on their 'tool:' rows; power 261.98 mW; figures written to runs/signoff.csv
      - top_e03, top_e03_signoff_record.txt
+   * - netlist-s01
+     - both
+     - netlist read-back of main's views, check of 30874b8
+     - +49.9 (tile shift), +865.5 (top shift)
+     -
+     - +25.6 (tile), +26.5 (top), shift
+     -
+     -
+     - shift mode FAIL: 1,893 and 7,732 endpoints unconstrained
+     - netlist_shift
+   * - netlist-s02
+     - both
+     - netlist read-back with the clock gates' conditional arcs left out; run again on main's build from b3afefd
+     - +49.9 (tile shift), +865.5 (top shift)
+     -
+     - +23.9 (tile), +10.5 (top), both modes
+     -
+     -
+     - both modes pass at both levels; the three bad inputs rejected
+     - netlist_shift
+   * - top-m01
+     - tiler
+     - top-e03's views and Liberty read-back (main's build, make signoff from ea00f02)
+     -
+     -
+     -
+     -
+     -
+     - no arc at 17 AXI groups; model above own by up to +70.3 ps setup at outputs, +120.3 at scan_en (SS)
+     - top_model
+   * - top-m02
+     - tiler
+     - top-e03's views with axi_clk timed from the clk port (copy of the views script), read-back from 75ae0c9
+     -
+     -
+     -
+     -
+     -
+     - 29 of 29 groups timed; all but the resets within 2.5 ps at SS, TT, FF; tile views byte-identical
+     - top_model
+   * - top-m03
+     - tiler
+     - main's views rewritten by 8b931ca (make tiler-views), read-back from b3afefd (make tiler-model-check)
+     -
+     -
+     -
+     -
+     -
+     - PASS at SS, TT and FF, 29 of 29 groups; at FF every group but the resets within 2.1 ps; tile views byte-identical to the earlier ones
+     - top_model

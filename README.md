@@ -55,7 +55,7 @@ Closed:
 - The timing ECO on the routed database is a flow stage (`make tiler-eco`): it extracts in a session of its own, since OpenRCX rewrites every wire of the database it extracts; repairs slew, hold at SS, TT and FF and the shift mode's output hold one corner a session; repairs setup at SS with the SLVT twins after each later hold pass; gives scan inputs that miss hold nets of their own first; and routes the changed nets once. On top-e03 it rerouted 6,368 nets with 0 violations.
 - The trim (`make tiler-trim`) closes setup at SS on the routed database by swaps to faster twins of the same footprint alone: on top-e03 it took setup at SS from -69.5 to +5.5 ps with 82 swaps and every wire kept, where the last passes' delay cells stood on the counters' paths.
 - Top sign-off on top-e03: SIGNOFF OPEN, every check passes but the two items with 'tool:' rows (below); setup and hold pass at every corner in both modes, for the first time at the top (run records "Top level: SLVT in the timing ECO, and a trim by threshold-voltage swaps", top_e03_signoff_record.txt).
-- The routed top's views are written (`make tiler-views`), once the script leaves the constraints' driving cells out: `set_drive 0` does not replace a driving cell, and `write_timing_model` had timed every input behind it (margins up to 55.13 ps off on top-e02). The LEF, GDS and netlist read-backs pass on them; the netlist read-back now counts a driver with no load apart, and passes its functional mode and all three SPEFs.
+- The routed top's views are written (`make tiler-views`), once the script leaves the constraints' driving cells out: `set_drive 0` does not replace a driving cell, and `write_timing_model` had timed every input behind it (margins up to 55.13 ps off on top-e02). The LEF, GDS, netlist and Liberty read-backs pass on them at both levels. The netlist read-back counts a driver with no load apart, reads the kit's clock gates without their conditional output arcs (with its test enable held, `ICGx1` had passed no rising edge, which left the registers behind the gates unconstrained in the shift mode), and checks that each mode holds every scan enable pin and that every clock gate passes a rising edge (run record "Netlist read-back in the shift mode", netlist-s02). The top's Liberty times the `axi_clk` registers from the `clk` port, since `write_timing_model` writes no arc for a clock made inside the level, and the Liberty read-back applies the constraints' derates in its wrapper: all 29 port groups agree with the top's own timing within 2.5 ps at SS, TT and FF, apart from the two resets, whose `set_max_delay` has no Liberty form (run record "Top level: the Liberty views against the top's own timing", top-m03).
 - The scan shift passes on all 20 chains of top-e03 (`make tiler-scan`). `make flat-timing` passes on top-e03: the tile's models agree with flat timing within 10 ps on all 122 pin groups at SS and FF.
 - `make four-state`, `make tiler-well-taps` and `make tiler-abutting-nets` pass and reject their bad inputs. The last two stand in for the two 'tool:' rows below.
 
@@ -64,7 +64,6 @@ Open (each in `signoff/pending` with its figure):
 - Top clock targets: 2 of 9 missed on top-e03, whose tree is top-e02's (any flop 661.4 ps against 595, skew 150.0 ps against 100, both on the top's own registers; the tiles' registers stand at most 557.0 ps). The register trees' common latency is 577.9 ps at the tree step, set by the east clock gates' roots, and the registers behind the deepest gated subtrees stand about 55 ps after their roots' mean, and 27 ps more after routing. Three attempts missed: the shared east tree (top-d07 to top-d11, 816.9 ps at best), the distribution rebuilt for latency (top-e01, 665.3 ps), and its estimate calibrated to the route (top-e02, 661.3 ps). Next: earlier roots for the gated subtrees.
 - `make signoff` ran in main's checkout with main's build, where every flow stage was up to date; it has not run in one pass from an empty build folder on this flow (the last such run, from commit `03efa6d`, took 230 minutes). Its netlist read-back of the top ran before that check's fix for drivers without a load and was run again by hand.
 - Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. Both still fail the same way on top-e03 with signoff 1.6d.
-- The netlist read-back fails the shift mode at both levels: the kit's Liberty passes no rising edge through `ICGx1` with its test enable held, so the registers behind clock gates are unconstrained there (sign-off reads a mended copy of that Liberty). The top's Liberty has no arc at its 17 AXI port groups, whose registers run on the `axi_clk` that the top makes inside (`make tiler-model-check`).
 - The timing ECO's route stopped on DRT-1231 at the same write buffer pin in top-e02, top-e03a and top-e03 and routed again, which costs about 45 minutes a run; the last hold passes at FF still put delay cells on paths that are long at SS, which the trim then mends.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (about 526,000 cells in all against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
 - Six top mutants survive (28 of 30 caught): three are equivalent, one keeps its coverage exclusion, and survivors 90 and 98 are proved unreachable (above).
