@@ -29,17 +29,31 @@ export EAST_PORT_ROOTS  = 3
 # The east clock gates' roots, and how many trunk stages ahead of the strip net they tap
 export EAST_GATED_ROOTS = 4
 export EAST_GATED_TAP_BACK = 1
+# A root with no more clock gates than this, each within this distance of it (um), and nothing
+# else, drives them without a tree
+export GATED_ROOT_DIRECT_GATES = 4
+export GATED_ROOT_DIRECT_UM = 60
 export EAST_CHANNEL_ROOTS = 3
+# The west registers in a channel: roots along it, and the feed's rise, this far west of the
+# first tile column (the upper row's trunk rises 3 um west of it)
+export WEST_CHANNEL_ROOTS = 2
+export WEST_FEED_INSET = 6
 # Buffers tried on the earlier tile row's top nodes to match the rows
 export ROW_MATCH_CELLS  = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-# The registers that launch into the first tile column stand this much after the common latency,
-# and those that capture from the last column this much before it
-export BOUNDARY_OFFSET_PS = 25
+# The registers that launch into the first tile column stand this much after the tile flops,
+# and those that capture from the last column this much before them. With the tile's own edge
+# registers about 20 ps from the tile mean, the chain paths keep 35 ps of hold margin at SS before
+# any wire; at 25 ps the two groups made 50 ps of the 91.2 ps skew at the tree step (top-e04c).
+export BOUNDARY_OFFSET_PS = 15
 export CTS_BUF_LIST     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 # One delay buffer ahead of a root adds 28 to 37 ps at SS with the single wire estimate, and
 # about 43 ps with the estimate by direction (clock_east_landing_root_0, top-e02 trials)
 export REGISTER_DELAY_STEP_PS = 43
+# A root stops this near its target, and its last delay buffer takes the size from this list
+# that lands nearest
+export REGISTER_FINE_PS = 8
+export REGISTER_FINE_CELLS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # The tile pins' latency at SS that the tile root is delayed to at most, 10 ps inside 395 ps
 export TILE_PIN_TARGET_PS = 385
 # A stage of the trunk's kind ahead of a register root, at SS, with the wire to the stage and
@@ -65,9 +79,10 @@ export AXI_MATCHED_REGISTERS = u_clock_div/u_clock_gate/*
 # matched to the axi_clk registers by trunk stages.
 # The latest axi_clk register's latency at the slow corner, 45 ps inside the 420 ps limit for the
 # difference between the tree step's estimate and the routed tree, and the scissor and snapshot
-# registers' place after the axi_clk mean
+# registers' place after the axi_clk mean. Aimed 15 ps after it, the snapshot registers stood
+# 35.6 ps after it once routed, against the plan's 30 ps (top-e04c; 15.6 ps at the tree step).
 export AXI_LATENCY_TARGET_PS = 375
-export SCISSOR_AFTER_AXI_PS = 15
+export SCISSOR_AFTER_AXI_PS = 0
 export SCISSOR_MATCHED_REGISTERS = scissor_core*
 export SNAPSHOT_MATCHED_REGISTERS = u_counters/snapshot* u_counters/u_snapshot_gate/*
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -75,6 +75,37 @@ proc delay_root { root_name added cell away } {
   }
 }
 
+# Add one delay buffer ahead of a root and size it to land nearest the target
+# BUFx4 alone steps by about 43 ps, so a root stopped within half a step of its target stood up to
+# 21 ps after it; with the other registers' spread below their roots and the route's additions,
+# that put the latest registers past 595 ps on top-e03. The buffer keeps the size that brings the
+# root nearest its target, and a root already within REGISTER_FINE_PS of it takes none.
+proc fine_delay { root_name added target measure } {
+  set before [eval $measure]
+  delay_root $root_name $added $::env(REGISTER_DELAY_BUFFER) 0
+  set root [[ord::get_db_block] findInst $root_name]
+  set inst ""
+  foreach iterm [[[$root findITerm A] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+    }
+  }
+  set best [[$inst getMaster] getName]
+  set best_gap [expr { abs([eval $measure] - $target) }]
+  foreach cell $::env(REGISTER_FINE_CELLS) {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set gap [expr { abs([eval $measure] - $target) }]
+    if { $gap < $best_gap } {
+      set best $cell
+      set best_gap $gap
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  return [expr { $best_gap < abs($before - $target) }]
+}
+
 # Delay a root to a target latency, read by a command
 # Trunk stages go in while a stage still fits below the target, then single delay buffers
 # beside the root while the root is more than half a step short. A stage is taken to be as
@@ -103,10 +134,13 @@ proc delay_to { root_name target measure } {
     set stage_ps [expr { max($latency - $before, $least) }]
   }
   set fine 0
-  while { $latency < $target - $step / 2.0 } {
-    delay_root $root_name [incr added] $::env(REGISTER_DELAY_BUFFER) 0
+  while { $latency < $target - $::env(REGISTER_FINE_PS) } {
     incr fine
+    set closer [fine_delay $root_name [incr added] $target $measure]
     set latency [eval $measure]
+    if { !$closer } {
+      break
+    }
   }
   puts [format "Clock tree: %d trunk stages and %d delay buffers ahead of %s, at %.1f ps against %.1f ps" \
     $stages $fine $root_name $latency $target]
@@ -234,9 +268,10 @@ proc spine_tap { root_name k } {
   $pin connect $net
   estimate_parasitics -placement
 }
-# Move a root down the spine while it stays within half a step of its target, then add
-# single delay buffers beside it while it is more than half a step short. A root on another
-# net (the east trunk's) is delayed by a chain of its own (delay_to).
+# Move a root down the spine while a stage leaves it short of its target or at most
+# REGISTER_FINE_PS past it, then add sized delay buffers beside it while it is more than
+# REGISTER_FINE_PS short. Delay buffers can only add, so a stage that would overshoot is left
+# out. A root on another net (the east trunk's) is delayed by a chain of its own (delay_to).
 proc spine_to { root_name target measure } {
   set k [spine_tap_of $root_name]
   if { $k < 0 } {
@@ -248,7 +283,7 @@ proc spine_to { root_name target measure } {
   while { $latency < $target - $step / 2.0 } {
     spine_tap $root_name [expr { $k + 1 }]
     set later [eval $measure]
-    if { $later > $target + $step / 2.0 } {
+    if { $later > $target + $::env(REGISTER_FINE_PS) } {
       spine_tap $root_name $k
       break
     }
@@ -257,9 +292,12 @@ proc spine_to { root_name target measure } {
   }
   set latency [eval $measure]
   set fine 0
-  while { $latency < $target - $step / 2.0 } {
-    delay_root $root_name [incr fine] $::env(REGISTER_DELAY_BUFFER) 0
+  while { $latency < $target - $::env(REGISTER_FINE_PS) } {
+    set closer [fine_delay $root_name [incr fine] $target $measure]
     set latency [eval $measure]
+    if { !$closer } {
+      break
+    }
   }
   puts [format "Clock tree: %s on spine stage %d with %d delay buffers, at %.1f ps against %.1f ps" \
     $root_name $k $fine $latency $target]

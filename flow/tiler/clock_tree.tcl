@@ -200,8 +200,10 @@ if { [llength $east_sinks] == 0 } {
   error "no registers east of x $split_x um"
 }
 set tiles_right 0
+set tiles_left 1e9
 foreach iterm $tile_pins {
   set tiles_right [expr { max($tiles_right, [ord::dbu_to_microns [[[$iterm getInst] getBBox] xMax]]) }]
+  set tiles_left [expr { min($tiles_left, [ord::dbu_to_microns [[[$iterm getInst] getBBox] xMin]]) }]
 }
 
 # Find the registers that trade data with the first and last tile columns
@@ -412,6 +414,53 @@ proc channel_of { y } {
   return $index
 }
 set ::row_bottoms $row_bottoms
+proc centroid { entries } {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    set y [expr { $y + [lindex $entry 0] }]
+    set x [expr { $x + [lindex $entry 1] }]
+  }
+  return [list [expr { $x / [llength $entries] }] [expr { $y / [llength $entries] }]]
+}
+proc path_point { points distance } {
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points [expr { $index - 1 }]] x1 y1
+    lassign [lindex $points $index] x2 y2
+    set length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+    if { $distance <= $length || $index == [llength $points] - 1 } {
+      set fraction [expr { $length > 0 ? min(1.0, $distance / $length) : 0.0 }]
+      return [list [expr { $x1 + ($x2 - $x1) * $fraction }] [expr { $y1 + ($y2 - $y1) * $fraction }]]
+    }
+    set distance [expr { $distance - $length }]
+  }
+}
+proc path_length { points } {
+  set total 0.0
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points [expr { $index - 1 }]] x1 y1
+    lassign [lindex $points $index] x2 y2
+    set total [expr { $total + abs($x2 - $x1) + abs($y2 - $y1) }]
+  }
+  return $total
+}
+
+# Take the west registers that stand in a channel off the core root
+# On the core root with the west end's registers, the tree builder put the top of its tree at
+# their centroid in the middle channel, 160 um east of the west end, and the west end's 189
+# registers then stood behind a detour of eight buffers out to it and back: 636 to 661 ps from
+# the port on top-e03, routed, where the root's mean was 574 ps.
+set west_channel_groups [dict create]
+set kept_west {}
+foreach iterm $west_sinks {
+  lassign [pin_center $iterm] x y
+  if { $x >= $tiles_left } {
+    dict lappend west_channel_groups [channel_of $y] $iterm
+  } else {
+    lappend kept_west $iterm
+  }
+}
+set west_sinks $kept_west
 set strip_entries {}
 set channel_groups [dict create]
 set gated_entries {}
@@ -435,15 +484,6 @@ for { set band 0 } { $band < $band_count } { incr band } {
   set first [expr { $band * [llength $strip_entries] / $band_count }]
   set last [expr { ($band + 1) * [llength $strip_entries] / $band_count - 1 }]
   lappend bands [lrange $strip_entries $first $last]
-}
-proc centroid { entries } {
-  set x 0.0
-  set y 0.0
-  foreach entry $entries {
-    set y [expr { $y + [lindex $entry 0] }]
-    set x [expr { $x + [lindex $entry 1] }]
-  }
-  return [list [expr { $x / [llength $entries] }] [expr { $y / [llength $entries] }]]
 }
 set east_x [lindex [centroid $strip_entries] 0]
 set band_ys {}
@@ -483,38 +523,55 @@ foreach entries $bands {
   incr band
 }
 
-# Feed each channel group along its channel
-# Fed from the trunk stage nearest it, a middle-channel group stood about 170 ps early and would
-# have needed about four delay stages along the channel, which the upper row's tree and the pipes
-# already crowd. On the strip net, with the strip's twelve other roots, its roots stood 100 to
-# 150 ps below the strip net (top-e01, tree step) and set the latency that every other tree was
-# delayed to (608 ps with the wire estimate by direction). A feed of two trunk buffers, taking
-# the trunk's net a stage ahead of the strip net as the gated roots do, now runs from the strip
-# along the channel on M6, and the group's roots hang on its far end.
-# A channel group spreads about 190 um along the channel, and on one root it stood 40 ps after
-# every other tree (tree step, exploratory), so it is split along the channel.
-set feed_net [lindex $trunk_nets [expr { max(0, $east_stages - 1) }]]
-dict for {channel group} $channel_groups {
-  set entries [lsort -real -index 1 [lmap iterm $group { list {*}[lreverse [pin_center $iterm]] $iterm }]]
-  set parts [expr { min($::env(EAST_CHANNEL_ROOTS), [llength $entries]) }]
-  set pieces {}
-  for { set part 0 } { $part < $parts } { incr part } {
-    set first [expr { $part * [llength $entries] / $parts }]
-    set last [expr { ($part + 1) * [llength $entries] / $parts - 1 }]
-    lappend pieces [lrange $entries $first $last]
+# Feed each channel group from the west end, with a head of its own beside the port
+# Fed from the east trunk through the strip, the east channel groups' roots stood at 562 to 568
+# ps at the tree step of top-e03, after some 1,000 um of trunk and feed, and set much of the
+# latency that every other tree was delayed to; fed from the trunk stage nearest them they stood
+# about 170 ps early and needed delay stages along the crowded channel. A feed from the port
+# rises in the west end beside the upper tile row's trunk and runs along the channel, about 600
+# um to the east groups, so that each group stands early, and its head is delayed on the spine as
+# the port's roots are (post_cts.tcl). A group spreads up to 250 um along the channel, and on one
+# root it stood 40 ps after every other tree (tree step, exploratory), so its roots are spread
+# along the channel on the feed's last net.
+set ::channel_feeds {}
+set channel_roots {}
+set feed_x [expr { $tiles_left - $::env(WEST_FEED_INSET) }]
+set head_x [expr { $port_x + 10 }]
+foreach {side groups part_count} [list west $west_channel_groups $::env(WEST_CHANNEL_ROOTS) \
+                                    east $channel_groups $::env(EAST_CHANNEL_ROOTS)] {
+  dict for {channel group} $groups {
+    set entries [lsort -real -index 1 [lmap iterm $group { list {*}[lreverse [pin_center $iterm]] $iterm }]]
+    lassign [centroid $entries] group_x group_y
+    set head_name clock_${side}_channel_feed_${channel}_0
+    set head [tree_buffer $head_name $head_x [expr { $core_bottom + 1 }] $port_net]
+    $head setPlacementStatus FIRM
+    set path [list [list $head_x $south_y] [list $feed_x $south_y] [list $feed_x $group_y] [list $group_x $group_y]]
+    if { $channel == 0 } {
+      set path [list [list $head_x $south_y] [list $group_x $south_y]]
+    }
+    set head_x [expr { $head_x + 2 }]
+    set length [path_length $path]
+    set stages [expr { max(1, int(ceil($length / $::env(TILE_TREE_SPACING) - 0.25))) }]
+    set previous [output_net $head]
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      lassign [path_point $path [expr { $stage * $length / $stages }]] x y
+      set previous [output_net [tree_buffer clock_${side}_channel_feed_${channel}_$stage $x $y $previous]]
+    }
+    set parts [expr { min($part_count, [llength $entries]) }]
+    set roots {}
+    for { set part 0 } { $part < $parts } { incr part } {
+      set first [expr { $part * [llength $entries] / $parts }]
+      set last [expr { ($part + 1) * [llength $entries] / $parts - 1 }]
+      set piece [lrange $entries $first $last]
+      lassign [centroid $piece] x y
+      set root [tree_buffer clock_${side}_channel_root_${channel}_$part $x $y $previous]
+      lappend channel_roots [list $root [lmap entry $piece { lindex $entry 2 }]]
+      lappend roots [[output_net $root] getName]
+      puts [format "Clock tree: %d %s sinks in channel %d on a root at %.1f %.1f um" [llength $piece] $side $channel $x $y]
+    }
+    lappend ::channel_feeds $head_name $roots
+    puts [format "Clock tree: %s channel %d fed from the port over %.1f um in %d stages" $side $channel $length $stages]
   }
-  lassign [centroid $entries] group_x group_y
-  set near [tree_buffer clock_east_channel_feed_${channel}_0 $east_x $group_y $feed_net]
-  set far [tree_buffer clock_east_channel_feed_${channel}_1 $group_x $group_y [output_net $near]]
-  set part 0
-  foreach piece $pieces {
-    lassign [centroid $piece] x y
-    set root [tree_buffer clock_east_channel_root_${channel}_$part $x $y [output_net $far]]
-    lappend east_roots [list $root [lmap entry $piece { lindex $entry 2 }]]
-    puts [format "Clock tree: %d east sinks in channel %d on a root at %.1f %.1f um" [llength $piece] $channel $x $y]
-    incr part
-  }
-  puts [format "Clock tree: channel %d fed from %s through %.1f and %.1f um" $channel [$feed_net getName] $east_x $group_x]
 }
 dict for {row group} $landing_groups {
   set entries [lmap iterm $group { list {*}[lreverse [pin_center $iterm]] $iterm }]
@@ -598,6 +655,9 @@ foreach entry $east_port_roots {
 foreach entry $east_roots {
   lappend ::register_root_nets [[output_net [lindex $entry 0]] getName]
 }
+foreach entry $channel_roots {
+  lappend ::register_root_nets [[output_net [lindex $entry 0]] getName]
+}
 foreach iterm $axi_sinks {
   move_load $iterm [output_net $axi_root]
 }
@@ -609,6 +669,12 @@ foreach iterm $snapshot_sinks {
 }
 foreach iterm $west_sinks {
   move_load $iterm [output_net $core_root]
+}
+foreach entry $channel_roots {
+  lassign $entry root group
+  foreach iterm $group {
+    move_load $iterm [output_net $root]
+  }
 }
 foreach entry $east_roots {
   lassign $entry root group
@@ -673,31 +739,6 @@ foreach bottom $row_bottoms {
 # took 197 overflow on one net, exploratory), as it gave no layer there on top-c08. Both trunks
 # take the same number of stages, and the earlier row is matched to the later one after the tree
 # builder has run (post_cts.tcl).
-proc path_point { points distance } {
-  for { set index 1 } { $index < [llength $points] } { incr index } {
-    lassign [lindex $points [expr { $index - 1 }]] x1 y1
-    lassign [lindex $points $index] x2 y2
-    set length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
-    if { $distance <= $length || $index == [llength $points] - 1 } {
-      set fraction [expr { $length > 0 ? min(1.0, $distance / $length) : 0.0 }]
-      return [list [expr { $x1 + ($x2 - $x1) * $fraction }] [expr { $y1 + ($y2 - $y1) * $fraction }]]
-    }
-    set distance [expr { $distance - $length }]
-  }
-}
-proc path_length { points } {
-  set total 0.0
-  for { set index 1 } { $index < [llength $points] } { incr index } {
-    lassign [lindex $points [expr { $index - 1 }]] x1 y1
-    lassign [lindex $points $index] x2 y2
-    set total [expr { $total + abs($x2 - $x1) + abs($y2 - $y1) }]
-  }
-  return $total
-}
-set tiles_left 1e9
-foreach iterm $tile_pins {
-  set tiles_left [expr { min($tiles_left, [ord::dbu_to_microns [[[$iterm getInst] getBBox] xMin]]) }]
-}
 set rise_x [expr { $tiles_left - 3.0 }]
 lassign [lindex $level_nodes 0] lower_x lower_y lower_input
 lassign [lindex $level_nodes 1] upper_x upper_y upper_input
@@ -726,7 +767,37 @@ foreach path $paths input [list $lower_input $upper_input] {
 puts [format "Clock tree: tile tree of %d pins, both rows' trunks rising at x %.1f um" [llength $tile_pins] $rise_x]
 
 # Give the tree builder the register tree and the gated nets below it
-set tree_nets $::register_root_nets
+# A root that feeds only a few clock gates near it drives them itself. On such a net the tree
+# builder put two buffer levels between the root and its gates, 45 ps at SS, and the east gates'
+# roots set the latency that every other tree was delayed to (top-e03, tree step). Gates far from
+# their root keep the tree: the west port gates, 150 um and more from their root at the port,
+# saw a clock slew of 107 ps at SS driven directly (top-e04c, tree step).
+set tree_nets {}
+foreach net_name $::register_root_nets {
+  set net [$block findNet $net_name]
+  set root ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      set root $iterm
+    }
+  }
+  lassign [pin_center $root] root_x root_y
+  set near_gates 0
+  foreach iterm $loads {
+    lassign [pin_center $iterm] x y
+    if { [is_gate_pin $iterm] && abs($x - $root_x) + abs($y - $root_y) <= $::env(GATED_ROOT_DIRECT_UM) } {
+      incr near_gates
+    }
+  }
+  if { $near_gates == [llength $loads] && $near_gates <= $::env(GATED_ROOT_DIRECT_GATES) } {
+    puts "Clock tree: $net_name drives its $near_gates clock gates directly"
+    continue
+  }
+  lappend tree_nets $net_name
+}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

@@ -211,12 +211,30 @@ spine_to clock_tile_root $tile_target tile_flop_latency
 lassign [tile_pin_latency] pin_mean pin_min pin_max
 puts [format "Clock tree: tile pins at %.1f ps (%.1f to %.1f), tile flops %.1f ps against %.1f ps" \
   $pin_mean $pin_min $pin_max [expr { $pin_mean + $tile_insertion }] $common]
+proc channel_latency { roots } {
+  set means [register_latency]
+  set values {}
+  foreach root $roots {
+    lappend values [dict get $means $root]
+  }
+  return [expr { [::tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+foreach {head roots} $::channel_feeds {
+  spine_to $head $common [list channel_latency $roots]
+}
+# The boundary registers are placed against the tile flops that they trade data with, and not
+# against the common latency: where the tile pins are held to their own target the tile flops
+# stand earlier than the other trees, and at the common latency plus the offset the launching
+# registers stood at 611 ps at the tree step, past the 595 ps for any flop (top-e04a).
 foreach root_net $::register_root_nets {
   if { $root_net in $matched_roots } {
     continue
   }
-  spine_to [regsub {_net$} $root_net ""] [expr { $common - $::env(REGISTER_EARLY_PS) + [boundary_offset $root_net] }] \
-    [list root_latency $root_net]
+  set target [expr { $common - $::env(REGISTER_EARLY_PS) }]
+  if { [boundary_offset $root_net] != 0 } {
+    set target [expr { $tile_target + [boundary_offset $root_net] }]
+  }
+  spine_to [regsub {_net$} $root_net ""] $target [list root_latency $root_net]
 }
 
 # The AXI tree, the scissor and snapshot registers and the port registers are balanced in a
