@@ -2,7 +2,7 @@ Shetland-TLR design review
 ==========================
 
 The plan was reviewed twice before the RTL was written, and its top clock
-distribution once more before that was routed, by readers who had
+distribution twice more, each time before it was routed, by readers who had
 only the requirements and the plan and worked concrete cases through it. The
 table keeps every finding with its failing case, its severity, the fix that
 the plan and the interface specification now carry, and the bench run or
@@ -275,3 +275,201 @@ them.
      - No change: the tile's views are written without a port driver, and
        the top times the tile pin from the BUFx16f leaf that drives it.
      - top-e01 sign-off, clock slew
+
+Clock plan review, second round
+-------------------------------
+
+After top-e04a the top's distribution changed in four ways. The channel
+registers take feeds of their own from the port, a root with at most four
+clock gates drives them without a tree, the launching registers stand 25 ps
+after the tile flops, and each root's last delay buffer is sized. A reader who
+had only the requirements and the plan worked these cases through before the
+tree was routed. No flow step was run for this review, and the Covered by
+column names the run or check that would show each case. The plan took up
+findings 2, 3, 4 and 6 for top-e04e, as their Outcome says; the others stand as
+written until a routed run shows them.
+
+The plan gives no corner scaling, threshold voltage, clock-to-Q or pipe
+layout, so the reader assumed the following. The top's tree cells are LVT,
+since an LVT ``BUFx16f`` driving 180 um of the plan's M6 estimate gives the
+plan's 60 ps stage. OpenSTA on small chains of kit cells, not on the design,
+with the kit's LVT Liberty and the plan's wire figures, gives the corner
+ratios used below. A trunk-like stage keeps 0.75 of its SS delay at FF, a
+single buffer, gate or flop level keeps 0.58, and a long net's wire keeps
+0.86, because the kit has one RC set for every corner. The tile's SLVT tree
+is taken to keep 0.66. Clock-to-Q is 47 ps at SS and 25 ps at FF. The
+``axi_clk`` registers' mean is about 360 ps, the tile's earliest flop about
+492 ps (from the plan's 80 ps spread), and the launching registers spread
+15 ps either side of their mean. The pipe stages are evenly spaced about
+97 um apart, so the three east channel roots span about 200 um of their
+feed's last net, and a channel root's own tree takes about 100 ps. The east
+gates' roots tap the east trunk after four of its five stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - The common latency is the later of the latest root and the tile
+       flops, and the budget puts the tile flops at 545 ps. The budget
+       still gives every other tree about 525 ps and the scissor step about
+       150 ps. At 545 ps the step from the scissor and snapshot registers
+       (about 375 ps) into the core is about 170 ps, which asks about 175 ps
+       of hold at SS and 115 ps at FF.
+     - moderate
+     - The budget should give the other trees the tile flops' 545 ps and
+       carry the larger step. The scissor capture registers' hold buffers
+       then grow by about 20 ps on the stretch that their long clamp paths
+       share, where top-e02 already lost setup, so their setup at SS must be
+       judged against the new step.
+     - The tree step's root latencies against the budget, and sign-off setup
+       at SS and hold at FF on the scissor capture paths
+   * - 2
+     - The launching registers' mean stands 25 ps after the tile flops, at
+       570 ps, beside the tile's latest flop at 572 ps. With a 15 ps
+       half-spread over the 600 job-chain registers and a last delay buffer
+       that lands up to 13 ps late (case 4), their latest register reaches
+       about 598 ps at the tree step, and 608 ps when the tile root is
+       delayed to its 385 ps limit, against the plan's 595 ps for any flop.
+       The ``clk`` spread without the scissor branch grows from about 80 ps
+       to about 105 ps.
+     - moderate
+     - Place the launching roots by their latest register, at or below the
+       tile's latest flop, and let their last delay buffer round down. Their
+       mean then stands about 12 ps after the tile flops, which still gives
+       the first column's west-edge registers about 32 ps of hold margin at
+       SS. Taken up in part: from top-e04e both boundary groups stand 15 ps
+       from the tile flops, where top-e04c put the launching registers at
+       566.0 to 576.5 ps at the tree step with 25 ps.
+     - ``make tiler-clock-report`` on the routed top (latest flop and
+       ``clk`` spread), and sign-off hold at FF on the job chains into the
+       first column
+   * - 3
+     - The capturing registers stand 25 ps before the common latency, not
+       before the tile flops. When a root lands after the tile flops, as the
+       gated roots did at 579.4 ps on top-e04a, they stand at about 554 ps,
+       11 ps before the last column's east-edge registers (about 565 ps)
+       instead of 45 ps. Their root shares only the port stage with the tile
+       tree, so at FF about 35 ps of derate and 8 ps of uncertainty, less
+       the 8 ps left of the offset and a 25 ps clock-to-Q, leave each of the
+       560 result-chain bits about 10 ps short of hold.
+     - moderate
+     - Place the capturing registers 25 ps before the tile flops, as the
+       launching ones are placed after them, so that both boundaries keep
+       45 ps whatever root sets the common latency. The tree step should
+       print how far the common latency stands after the tile flops. Taken
+       up from top-e04e, with 15 ps (case 2).
+     - Sign-off hold at SS and FF on the result chains into the east end,
+       and the tree step's report of the common latency
+   * - 4
+     - Landing nearest lets a root stand past its target. Into a root's
+       input the kit's LVT buffers from ``BUFx4`` to ``BUFx16f`` take 19 to
+       31 ps at SS, so at the plan's 43 ps step the last buffer can vary by
+       about 16 ps. The reachable delays leave gaps of about 27 ps, and a
+       root can land 13 ps late. The AXI root then reaches 388 ps, and with
+       the 34.8 ps that routing added on top-d04 the latest ``axi_clk``
+       register stands at about 423 ps against 420 ps. The scissor and
+       snapshot roots, aimed 15 ps after the ``axi_clk`` mean, can land 28 ps
+       after it at SS and about 35 ps at FF, where the divider's gate lets
+       the ``axi_clk`` registers gain about 7 ps, against their 30 ps match.
+     - moderate
+     - Roots whose target is a limit round down, which covers the AXI root
+       and the launching registers (case 2). The scissor and snapshot roots
+       should be aimed about 5 ps after the ``axi_clk`` mean, so that the
+       nearest landing stays inside the 30 ps match at both corners. Taken
+       up from top-e04e, with the roots aimed at the mean itself: on the
+       routed top-e04c the snapshot registers stood 35.6 ps after it.
+     - ``make tiler-clock-report`` on the routed top (latest ``axi_clk``
+       register against 420 ps, and the scissor branch against the
+       ``axi_clk`` mean at SS and FF)
+   * - 5
+     - A root that drives up to four gates without a tree has nothing
+       between root and gate to equalize them, and its delay is set once for
+       all four. Gates whose trees differ in depth differ by about 22 ps a
+       level (the plan's two levels took 45 ps). Wire differs too, since from
+       an LVT ``BUFx16f`` root a gate 20 um away sees the clock at 38 ps and
+       one 150 um away at 75 ps at SS. Two such gates, with one and three
+       levels below them, put their registers about 80 ps apart on one root.
+     - moderate
+     - Put on one root only gates whose trees have the same depth and that
+       stand within about 60 um of it. Otherwise give each gate a delay
+       buffer at its clock pin that brings the gates' register means within
+       about 10 ps. The clock report should print the spread below each
+       gated root.
+     - ``make tiler-clock-report`` on the routed top (register spread below
+       each gated root), and sign-off hold at SS and FF between the gates'
+       registers
+   * - 6
+     - A gate's clock pin is a clock pin in the kit's Liberty, so sign-off's
+       clock-pin slew limit for ASAP7, 60 ps at TT, applies to it. Four
+       ``ICGx4`` gates on their own M5 branches from an LVT ``BUFx16f`` see
+       34 ps at TT at 60 um, 57 ps at 100 um and 97 ps at 150 um. Driven by a
+       ``BUFx4``, the smallest size a last delay buffer may take, they see
+       80 ps at 60 um. Four gates add only about 9 fF, so the wire sets the
+       slew and fanout does not.
+     - moderate
+     - The plan should name ``BUFx16f`` as the cell that drives the gates,
+       with any sized delay buffer ahead of it, and keep every gate within
+       about 90 um of wire from its root. A farther gate gets a buffer level
+       of its own. Taken up from top-e04e: a root drives its gates only when
+       each stands within 60 um of it, and the root is a ``BUFx16f`` with
+       its delay buffers ahead of it. On top-e04c the two west port gates,
+       150 um and more from their root at the port, saw 107 ps at SS at the
+       tree step.
+     - Sign-off's clock check (clock-pin slew at TT) and electrical check on
+       the routed top
+   * - 7
+     - The east channel roots now share only the port stage with the east
+       strip, where they shared about 220 ps of the east trunk before. On
+       the hop from the strip into the channel (the credit pipe's first hop)
+       the derates on about 500 ps each side cost about 50 ps at SS and 35 ps
+       at FF. At FF the channel roots, which have about 73% of their latency
+       in trunk-like stages, also stand about 10 ps after the strip's
+       registers, so that hop asks about 53 ps against a 25 ps clock-to-Q.
+       The hop between the west and east channel roots shares the spine only
+       up to the east head's tap (about 180 ps) and asks about 37 ps of
+       derate at SS. The east roots stand 29 ps apart along their 200 um
+       last net at both corners, and the delay buffers that make this up at
+       the nearest root give only 17 ps at FF, so the tag pipe's hops
+       between them ask another 12 ps at FF.
+     - minor
+     - Left to hold repair, which pads each pipe hop at both corners. The
+       west channel roots and the west end tap the same spine and share
+       about 300 ps, so their hops ask only about 24 ps of derate. The lost
+       reconvergence credit in the east is the price of taking the east
+       channel roots off the strip, where they stood at 562 to 568 ps
+       (top-e03).
+     - The ECO's hold pass at FF, and sign-off hold at SS, TT and FF on the
+       tag and credit pipes
+   * - 8
+     - Balanced at SS, the roots part at FF. With the plan's budget the tile
+       flops come to about 384 ps at FF, the west end and east strip
+       registers 3 to 4 ps before them, the channel roots about 5 ps after
+       them, and both kinds of gated root about 20 ps before them, because a
+       gate and its tree are about 258 ps of cell delay at SS (537.7 ps less
+       the port stage, four east trunk stages and the root's wire). A gated
+       register that feeds an ungated neighbour on the same side then needs
+       about 15 to 20 ps of hold at FF, which SS does not show.
+     - moderate
+     - Left to hold repair at FF. The tree step should print every root at
+       FF as well as at SS, so that the split is read before routing.
+     - The ECO's hold pass at FF, and sign-off hold at FF
+   * - 9
+     - The plan hangs the east port registers on the strip net, but does not
+       say where a port register behind a clock gate goes. If the coverage
+       data registers load through a gate while ``out_valid`` does not (an
+       assumption), the coverage interface is split between a gated root and
+       the strip. At FF the gated root stands about 20 ps earlier (case 8).
+       Added to the port trees' spread of -26 to +37 ps (top-d06) and a
+       landing error of up to 13 ps, that gives about -59 ps against the
+       47 ps that sign-off allows at every corner.
+     - moderate
+     - The plan should list the port registers that stand behind gates and
+       give them a root of their own beside the port trees, balanced at FF
+       as well as at SS.
+     - Sign-off's port skew (clock check) at SS and FF

@@ -297,19 +297,29 @@ in place:
 * The east trunk runs along the south channel and up the east strip to the
   middle of the strip's roots, and its last stage drives them all on one net.
   The strip's registers are split into four bands of equal count, each with
-  a root of its own at the band's centre. The east registers that stand in a
-  channel get three roots along the channel, on a feed of two trunk buffers
-  that takes the trunk a stage ahead of the strip net and runs from the strip
-  along the channel on M6 (top-e02: on the strip net, with its twelve other
-  roots, they stood 30 ps after every other tree). The east port registers
-  hang on the strip net. Clock gates get roots of their own, since their registers stand
-  a gate and its tree later than the registers on the clock directly (100 to
-  150 ps on one root): the east gates' roots tap the trunk a stage ahead of
-  the strip net, and the west end's gates have roots of their own at the
-  port. Fed from the
-  nearest trunk stage instead, a middle-channel root would stand about 170 ps
-  early and need four delay stages along a channel that the upper row's tree
-  and the pipes already crowd.
+  a root of its own at the band's centre. The east port registers hang on the
+  strip net.
+* The registers that stand in a channel are fed from the port, on each side
+  of the die's middle: a head beside the port, delayed on the spine, drives a
+  feed that rises in the west end beside the upper row's trunk and runs along
+  the channel, and the side's roots (two west, three east) hang on the feed's
+  last net along the channel. Fed from the east strip, the east channel roots
+  stood at 562 to 568 ps at the tree step (top-e03), after about 1,000 um of
+  trunk and feed, and set much of the common latency. On the west root, the
+  west channel registers drew the top of that root's tree into the channel,
+  and the west end's registers then stood behind a detour of eight buffers
+  out to it and back, at up to 661 ps (top-e03, routed).
+* Clock gates get roots of their own, since their registers stand a gate and
+  its tree later than the registers on the clock directly (100 to 150 ps on
+  one root): the east gates' roots tap the trunk a stage ahead of the strip
+  net, and the west end's gates have roots of their own at the port. A root
+  that feeds at most four gates, each within 60 um of it, and nothing else
+  drives them without a tree. The tree builder put two buffer levels between
+  such a root and its gates (45 ps at SS), and the east gates' roots then set
+  the common latency (579.4 ps on top-e04a against 537.7 ps at most without
+  those levels, on top-e04c). Farther gates keep the tree, since a gate's
+  clock pin falls under sign-off's clock slew limit: the two west port gates,
+  150 um from their root, saw 107 ps at SS driven directly (top-e04c).
 * The west root, the west port root, the AXI root and the scissor and
   snapshot roots stand at the port, with their registers in the west end.
 
@@ -317,15 +327,23 @@ The tree builder makes the register trees below each root. The roots are
 then delayed to one common latency, that of the latest of them or of the tile
 flops (tile pin latency plus the tile's own mean insertion), but the tile
 root only as far as a tile pin latency of 385 ps. The registers that launch
-into the first tile column stand 25 ps after the common latency and those
-that capture from the last column 25 ps before it, as the tile's own edge
-registers do. A root at the
-port taps a shared spine of stages of the trunk's kind, and the others take
-stages of their own. The AXI root is delayed only until the latest
+into the first tile column stand 15 ps after the tile flops and those that
+capture from the last column 15 ps before them, as the tile's own edge
+registers stand about 20 ps from the tile mean, so that the chain paths keep
+about 35 ps of hold margin at SS before any wire. Placed against a common
+latency above the tile flops, the launching registers stood at 611 ps
+(top-e04a, tree step), and with 25 ps the two groups made 50 ps of the 91.2
+ps skew (top-e04c, tree step). A root at the port taps
+a shared spine of stages of the trunk's kind, and the others take stages of
+their own. A spine stage that would take a root more than 8 ps past its
+target is left out, and the root's last delay buffer takes the size, from
+``BUFx4`` to ``BUFx16f``, that lands nearest the target: with ``BUFx4`` alone,
+in steps of about 43 ps, roots stood up to 21 ps after their target. The AXI root is delayed only until the latest
 ``axi_clk`` register stands at 375 ps, which leaves 45 ps of the 420 ps
 target for routing (routing added 34.8 ps there on top-d04), and the scissor
-and snapshot roots to 15 ps after the mean of the ``axi_clk`` registers,
-inside their 30 ps match. The other ``clk`` registers stand about 150 ps
+and snapshot roots to the mean of the ``axi_clk`` registers, inside their
+30 ps match: aimed 15 ps after it, the snapshot registers stood 35.6 ps after
+it once routed (top-e04c). The other ``clk`` registers stand about 150 ps
 after the scissor and snapshot registers, and that step falls on the next
 core path as a hold requirement of about 155 ps at SS and 100 ps at FF,
 which hold buffers meet on most paths with about 1,000 ps of setup to spare.
@@ -372,9 +390,10 @@ east strip, and a delay buffer beside a root as 43 ps.
    * - Register tree below each strip root
      - 150 ps
      - 525 ps at the east registers
-   * - Every other tree, delayed to the common latency
+   * - Every other tree, delayed to the common latency, which the tile
+       flops set
      -
-     - about 525 ps
+     - about 545 ps
    * - AXI tree, latest register
      -
      - at most 375 ps
