@@ -799,3 +799,43 @@ tree and routing.
      -
      - PASS at SS, TT and FF, 29 of 29 groups; at FF every group but the resets within 2.1 ps; tile views byte-identical to the earlier ones
      - top_model
+   * - top-e04a
+     - tiler
+     - tree step on top-e03's placement, channel feed on the west side, sized delay buffers (stopped after the roots' delays)
+     -
+     -
+     -
+     -
+     -
+     - west root 256.9 ps before delay (398.4 on top-e03); common latency 579.4 ps; launching registers 611.1 ps
+     - top_e04
+   * - top-e04b
+     - tiler
+     - tree step, channel feeds on both sides (stopped at the roots' delays)
+     -
+     -
+     -
+     -
+     -
+     - east channel roots 363.1 to 368.4 ps before delay (562.7 to 568.1); common latency 579.2 ps; a spine stage overshot by 36.7 ps
+     - top_e04
+   * - top-e04c
+     - tiler
+     - tree step, global route and detailed route (own folder, 8 threads), gated roots driving their gates directly
+     - -93.0 (tree step), -69.3 (routed, TNS -5,148)
+     -
+     - -28.8 (FF, routed, before any ECO)
+     - 0
+     - 0 (router)
+     - clock report routed: latest flop 585.8 ps, skew 90.1 ps, snapshot +35.6 ps (FAIL); tree step: 576.5 ps, 91.2 ps, 9 of 9
+     - top_e04
+   * - top-e04e
+     - tiler
+     - tree step from commit 28c8df2 (own folder, 6 threads)
+     -
+     -
+     -
+     -
+     -
+     - clock report at the tree step: latest flop 570.4 ps, skew 76.0 ps, scissor -3.6 ps, snapshot -3.2 ps, 9 of 9
+     - top_e04

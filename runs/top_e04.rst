@@ -1,0 +1,232 @@
+Top level: the register trees rebuilt at their roots (top-e04)
+==============================================================
+
+This record follows "Top level: SLVT in the timing ECO, and a trim by
+threshold-voltage swaps" (top-e03), whose routed top met setup and hold at
+every corner but missed two of the nine clock targets: the latest register
+stood at 661.4 ps against 595 ps and the skew over the ``clk`` tree was
+150.0 ps against 100 ps, both on the top's own registers. top-e04 keeps
+top-e03's synthesis and placement (main's build) and builds the clock tree
+again. The tree-step runs (top-e04a to top-e04d) ran in folders of their own
+from that placement with the scripts of the branch that this record lands
+with. Figures marked "exploratory" come from sessions run by hand on copies
+of the databases.
+
+Where top-e03's late registers stood
+------------------------------------
+
+The routed top-e03 was timed at SS on its sign-off SPEF, and every cell of
+the ``clk`` network was listed with the registers below it (exploratory):
+
+::
+
+    root                          registers  latency (ps)
+    clock_core_root                    494   514.2 to 661.4
+    clock_east_port_gated_root_1       560   605.7 to 622.0
+    clock_core_gated_root            1,349   548.3 to 615.0
+    clock_west_launch_root             302   596.8 to 609.2
+    clock_east_port_gated_root_0       543   588.1 to 604.3
+    clock_west_port_gated_root         668   566.3 to 599.7
+
+Four causes stand behind them.
+
+- The west root's 494 registers included 135 that stand in the middle
+  channel, 90 to 364 um east of the west end. The tree builder put the top of
+  that root's tree at their joint centroid in the channel (202, 122 um), and
+  the west end's registers hung on a branch that ran out to it and back
+  through three long-wire buffers of the resizer (``max_length12062``,
+  ``wire12063`` to ``wire12065``): 189 registers stood at 636.8 to 661.4 ps.
+- The common latency that every tree was delayed to, 577.9 ps at the tree
+  step, was set by the east clock gates' roots. Below each of them the tree
+  builder put two buffer levels ahead of the root's one or two gates. On
+  top-e03's balanced tree step, ``clock_east_port_gated_root_2`` took 35 ps,
+  its two levels 23 ps each, the gate (``ICGx1``) 35 ps and the three levels
+  below the gate about 100 ps (exploratory).
+- The east channel roots were fed from the east strip, after about 1,000 um
+  of trunk and feed, and stood at 562 to 568 ps before any delay.
+- Delay buffers came in steps of about 43 ps and a root stopped within half
+  a step of its target, so roots stood up to 21 ps after it
+  (``clock_east_port_gated_root_1``: 597.5 ps against 577.9 at the tree
+  step). The registers that launch into the first tile column stood 25 ps
+  after the common latency by design, at 603 ps.
+
+Changes
+-------
+
+- The registers that stand in a channel leave the west and east roots. Each
+  side's channel registers get roots along the channel (two west, three
+  east) on a feed that starts at a head beside the port, rises in the west
+  end beside the upper tile row's trunk and runs along the channel; the head
+  is delayed on the spine like the port's roots.
+- A root that feeds at most four clock gates and nothing else drives them
+  without a tree (``GATED_ROOT_DIRECT_GATES``).
+- A spine stage that would take a root more than 8 ps past its target is
+  left out, and a root's last delay buffer takes the size from ``BUFx4`` to
+  ``BUFx16f`` that lands nearest the target (``REGISTER_FINE_PS``,
+  ``REGISTER_FINE_CELLS``).
+- The launching registers stand 25 ps after the tile flops rather than after
+  the common latency.
+
+Tree step
+---------
+
+Each run built the tree from top-e03's placement; the figures are the tree
+step's own lines (``Clock tree:`` in the tree step's log, two corners
+loaded) and the clock report on the tree step's database with the clock
+wire estimate by direction (``make tiler-clock-report-cts``, one corner).
+
+- top-e04a (8 threads, stopped after the roots' delays): the channel feed on
+  the west side only, sized delay buffers. The west root's registers came to
+  256.9 ps before any delay, against 398.4 ps on top-e03, but the common
+  latency stayed at 579.4 ps, set by ``clock_east_port_gated_root_2``, and
+  the launching registers were delayed to 611.1 ps.
+- top-e04b (stopped at the roots' delays): channel feeds on both sides. The
+  east channel roots came to 363.1 to 368.4 ps before any delay, against
+  562.7 to 568.1 ps; the common latency stayed at 579.2 ps. It also showed
+  that a spine stage chosen as the nearer of two could overshoot: the east
+  head took stage 4 at 615.9 ps against 579.2 ps, which led to the 8 ps rule.
+- top-e04c (6 threads, 68 minutes for the tree step and its hold passes):
+  every change above. The east gates' roots came to 474.7 to 537.7 ps before
+  any delay, against 479.5 to 577.9 ps, and the tile flops (543.8 ps) set the
+  common latency.
+
+.. list-table:: Tree step at SS
+   :header-rows: 1
+
+   * - Figure
+     - top-e03
+     - top-e04c
+   * - Common latency (tree step's reading)
+     - 577.9 ps
+     - 543.8 ps
+   * - Latest root before any delay
+     - 577.9 ps (``clock_east_port_gated_root_2``)
+     - 537.7 ps (the same root)
+   * - Clock report: latest flop
+     - 634.0 ps
+     - 576.5 ps
+   * - Clock report: skew over the ``clk`` tree
+     - 132.1 ps
+     - 91.2 ps
+   * - Clock report: tile pins, spread
+     - 356.9 ps, 3.4 ps
+     - 356.9 ps, 3.4 ps
+   * - Clock report: ``axi_clk`` registers, latest
+     - 386.8 ps
+     - 371.9 ps
+   * - Hold buffers at the tree step (SS, FF, SS, FF, shift SS, shift FF)
+     - 29, 7,399, 0, 21, 75, 184
+     - 2,744, 4,476, 0, 9, 30, 286
+   * - Setup at SS after the last pass
+     - -79.6 ps
+     - -93.0 ps
+
+On top-e04c the clock report meets all nine targets at the tree step. The
+earliest registers of the ``clk`` tree are those that capture from the last
+tile column (485.3 to 500.4 ps, on ``clock_east_landing_root_*``) and the
+latest those that launch into the first (566.0 to 576.5 ps), so the two
+boundary offsets of 25 ps make 50 ps of the 91.2 ps skew by design. The west
+gated root spreads its 1,349 registers over 61 ps (493.1 to 554.3 ps).
+
+At global route, on the global router's own estimate, which read top-e03
+111 ps late at the latest flop against its routed figure, the report read
+695.2 ps for the latest flop and 113.9 ps of skew, against 772.7 ps and
+162.3 ps on top-e03 (``make tiler-clock-report-grt``). The global route had
+no overflow (610,962 um of wire).
+
+Routed top-e04c
+---------------
+
+top-e04c went on through the global route and the detailed route in its own
+folder (8 threads; the detailed route took 73 minutes and ended with 0
+violations after its tenth iteration, picture ``top_route_e04c.png``), and
+the routed database was extracted with the flow's OpenRCX as the timing ECO
+does. The clock report on it (SS,
+the extracted SPEF):
+
+::
+
+    Clock report: clk tree: 7112 top registers and the tiles' registers 495.7 to 585.8 ps; 431 axi_clk and matched registers apart
+    Clock report: tiles' registers at most 565.0 ps; top registers over 595 ps: 0
+    clk to tile clock pin, 16 pins, worst (ps)            367.9       <= 395  PASS
+    tile clock pins, 16 pins, spread (ps)                   9.9        <= 15  PASS
+    clk to any flop, top and tiles, worst (ps)            585.8       <= 595  PASS
+    skew, clk tree's top and tile registers (ps)           90.1       <= 100  PASS
+    clk to axi_clk register, all of them, worst (ps)      371.3       <= 420  PASS
+    scissor capture mean less axi_clk mean (ps)           +26.4   -30 to +30  PASS
+    counter snapshot mean less axi_clk mean (ps)          +35.6   -30 to +30  FAIL
+
+.. list-table:: Clock targets at SS, routed and extracted
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - top-e03 (sign-off SPEF)
+     - top-e04c (flow's extraction, before any ECO)
+   * - Latest flop
+     - 595 ps
+     - 661.4 ps
+     - 585.8 ps
+   * - Skew over the ``clk`` tree
+     - 100 ps
+     - 150.0 ps
+     - 90.1 ps
+   * - Tile pins, spread
+     - 395 ps, 15 ps
+     - 359.9 ps, 7.2 ps
+     - 367.9 ps, 9.9 ps
+   * - Latest ``axi_clk`` register
+     - 420 ps
+     - 388.5 ps
+     - 371.3 ps
+   * - Scissor, snapshot against the ``axi_clk`` mean
+     - 30 ps
+     - -6.9 ps, +26.4 ps
+     - +26.4 ps, +35.6 ps
+
+The two targets that three attempts had missed are met on the routed tree,
+and routing added 9.3 ps to the latest flop where top-e03 had taken 27.4 ps.
+The counter snapshot registers, aimed 15 ps after the ``axi_clk`` mean and
+found 15.6 ps after it at the tree step, stood 35.6 ps after it once routed.
+From top-e04e the scissor and snapshot roots are aimed at the ``axi_clk``
+mean itself.
+
+Before any ECO the routed database timed (the ECO's check, its own
+extraction):
+
+::
+
+    ECO: slow func check before: setup -69.3 ps (tns -5148.3), hold 3.7 ps (0 endpoints), slew misses 6
+    ECO: fast func check before: setup 20.3 ps (tns 0.0), hold -28.8 ps (117 endpoints), slew misses 0
+
+against -71.1 ps (TNS -2,114 ps) on top-e02's routed database, from which
+top-e03's ECO started. top-e04c goes no further: the settings that the
+second review of the plan and these figures called for (top-e04e below)
+change the tree, so the ECO and sign-off run on top-e04e.
+
+Tree step of top-e04e
+---------------------
+
+top-e04e (6 threads) carries the settings of commit ``28c8df2``: every change
+of top-e04c, gates driven directly only within 60 um of their root (the two
+west port gates keep their tree), both boundary groups 15 ps from the tile
+flops, and the scissor and snapshot roots aimed at the ``axi_clk`` mean. The
+common latency is again the tile flops' 543.8 ps; the launching registers'
+root stands at 561.4 ps against 558.8 ps and the capturing ones' at 526.9
+and 530.5 ps against 528.8 ps. The clock report on its tree step (the clock
+wire estimate by direction):
+
+::
+
+    clk to tile clock pin, 16 pins, worst (ps)            356.9       <= 395  PASS
+    tile clock pins, 16 pins, spread (ps)                   3.4        <= 15  PASS
+    clk to any flop, top and tiles, worst (ps)            570.4       <= 595  PASS
+    skew, clk tree's top and tile registers (ps)           76.0       <= 100  PASS
+    clk to axi_clk register, all of them, worst (ps)      371.9       <= 420  PASS
+    scissor capture mean less axi_clk mean (ps)            -3.6   -30 to +30  PASS
+    counter snapshot mean less axi_clk mean (ps)           -3.2   -30 to +30  PASS
+
+With top-e04c's routing additions (+9.3 ps at the latest flop, +20.0 ps at
+the snapshot branch) every target keeps at least 6 ps of margin. The tree
+step, its global route and its detailed route are the next runs of the
+flow; its timing ECO, trim, finish and sign-off have not been run.

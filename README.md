@@ -4,7 +4,7 @@ Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record
 
 ![Routed top level, run top-e03: 816 x 236.5 um, the 16 lane tiles in two rows, the setup store SRAMs in the west end, the mask and tag banks in the east end, and the clock nets (trunks along the channels)](runs/top_route_e03.png)
 
-The block is **not signed off**: only SIGNOFF PASS is. On top-e03 the top's `signoff run` (with `--record`, after the tile's run) gives SIGNOFF OPEN: 27 checks pass, and lvs and parasitics are open on their 'tool:' rows alone (below). In this release's `make signoff` the top's run had failed levels and record only, from a race with the tile's run (since fixed) and a record that still held top-e01's figures. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and again in this release's `make signoff`. The latest top, top-e03, keeps top-e02's placement, clock tree and route, runs the timing ECO again with the SLVT cells in its setup passes, and then a trim that swaps cells to faster twins of the same footprint on the routed database and keeps every wire (run record "Top level: SLVT in the timing ECO, and a trim by threshold-voltage swaps"). On top-e03 `signoff run` passes every check of the design but those two: setup and hold at every corner in both modes (setup +5.5 / +36.0 / +47.6 ps and hold +10.5 / +13.0 / +6.8 ps at SS / TT / FF; top-e02: -27.5 ps setup at SS, -15.0 ps hold at FF), port skew, slew, DRC, routing, power, IR drop and every function check. Two of the nine clock targets still miss (the top's own registers' latest latency and skew), three attempts having been made. Release 1.1 is commit `35f2447` (tag `release-1.1`, note in doc/release.rst); release 1.0 was commit `d62461b`, made from top-e02. The figures below come from `make signoff` run from commit `ea00f02` in main's build, where every flow stage was up to date (the ECO built from commit `01f6ad1`, the trim and the finish from commit `ea00f02`), and from the top's recorded sign-off run started at commit `b593a1f` on the same database.
+The block is **not signed off**: only SIGNOFF PASS is. On top-e03 the top's `signoff run` (with `--record`, after the tile's run) gives SIGNOFF OPEN: 27 checks pass, and lvs and parasitics are open on their 'tool:' rows alone (below). In this release's `make signoff` the top's run had failed levels and record only, from a race with the tile's run (since fixed) and a record that still held top-e01's figures. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and again in this release's `make signoff`. The latest top, top-e03, keeps top-e02's placement, clock tree and route, runs the timing ECO again with the SLVT cells in its setup passes, and then a trim that swaps cells to faster twins of the same footprint on the routed database and keeps every wire (run record "Top level: SLVT in the timing ECO, and a trim by threshold-voltage swaps"). On top-e03 `signoff run` passes every check of the design but those two: setup and hold at every corner in both modes (setup +5.5 / +36.0 / +47.6 ps and hold +10.5 / +13.0 / +6.8 ps at SS / TT / FF; top-e02: -27.5 ps setup at SS, -15.0 ps hold at FF), port skew, slew, DRC, routing, power, IR drop and every function check. Two of the nine clock targets still miss on top-e03 (the top's own registers' latest latency and skew), three attempts having been made. A fourth, top-e04, rebuilds the register trees at their roots and meets both on its routed tree before any ECO (below); main's flow now builds that tree, and its timing ECO and sign-off have not been run. Release 1.1 is commit `35f2447` (tag `release-1.1`, note in doc/release.rst); release 1.0 was commit `d62461b`, made from top-e02. The figures below come from `make signoff` run from commit `ea00f02` in main's build, where every flow stage was up to date (the ECO built from commit `01f6ad1`, the trim and the finish from commit `ea00f02`), and from the top's recorded sign-off run started at commit `b593a1f` on the same database.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ RTL freeze: the RTL is frozen as of commit `dc07a4d`, declared at commit `278725
 
 Closed:
 
-- The specification, plan, interface specification, integration notes, verification guide, review table and release note are in [doc/](doc/), and every review finding names the test or run that covers it. The top's clock plan was reviewed before it was routed (13 findings, doc/design_review.rst, "Clock plan review").
+- The specification, plan, interface specification, integration notes, verification guide, review table and release note are in [doc/](doc/), and every review finding names the test or run that covers it. The top's clock plan was reviewed before it was routed (13 findings, doc/design_review.rst, "Clock plan review"), and its changes for top-e04 again (9 findings, "Clock plan review, second round").
 - The RTL is complete at full size with 16 lanes. The bench passes all 12 runs, among them each reset case that the requirements name (doc/verification.rst); coverage is 100% of lines and branches at both levels; CI runs the bench, mutants and coverage, and shows the bench rejecting an `in_ready` one cycle late at a full store and a core reset one cycle short.
 - Survivors 90 and 98 are proved unreachable from the ports (run record "Bench and mutants", bench-05): an occupancy probe shows in all 12 bench runs that neither state occurs and fails when they are forced, and an exhaustive bound shows that a job has at most 12 partial children. Both run in CI with their bad inputs.
 - The lane tile is signed off: SIGNOFF PASS (28 checks) on tile-r04 and on the tile rebuilt from an empty build folder; `make tile-clock-report` meets its five targets.
@@ -61,8 +61,9 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- Top clock targets: 2 of 9 missed on top-e03, whose tree is top-e02's (any flop 661.4 ps against 595, skew 150.0 ps against 100, both on the top's own registers; the tiles' registers stand at most 557.0 ps). The register trees' common latency is 577.9 ps at the tree step, set by the east clock gates' roots, and the registers behind the deepest gated subtrees stand about 55 ps after their roots' mean, and 27 ps more after routing. Three attempts missed: the shared east tree (top-d07 to top-d11, 816.9 ps at best), the distribution rebuilt for latency (top-e01, 665.3 ps), and its estimate calibrated to the route (top-e02, 661.3 ps). Next: earlier roots for the gated subtrees.
-- `make signoff` ran in main's checkout with main's build, where every flow stage was up to date; it has not run in one pass from an empty build folder on this flow (the last such run, from commit `03efa6d`, took 230 minutes). Its netlist read-back of the top ran before that check's fix for drivers without a load and was run again by hand.
+- Top clock targets: 2 of 9 missed on top-e03, whose tree is top-e02's (any flop 661.4 ps against 595, skew 150.0 ps against 100, both on the top's own registers). On top-e03's routed tree the west root's registers in the middle channel had drawn that root's tree into the channel, so that 189 west-end registers stood behind a detour of eight buffers at up to 661.4 ps, and the east gates' roots, two buffer levels above their gates, set a common latency of 577.9 ps. The fourth attempt, top-e04, feeds the channel registers from the west end on roots of their own, lets a root drive up to four nearby gates without a tree, sizes each root's last delay buffer, and places the boundary registers against the tile flops (plan reviewed again before routing, doc/design_review.rst, "Clock plan review, second round"). Routed and extracted before any ECO, top-e04c meets the latest flop (585.8 ps) and skew (90.1 ps) but misses the counter snapshot match (+35.6 ps against 30 ps); top-e04e aims that branch at the `axi_clk` mean and meets all nine targets at its tree step (latest flop 570.4 ps, skew 76.0 ps, snapshot -3.2 ps), and its route, timing ECO and sign-off have not been run (run record "Top level: the register trees rebuilt at their roots"). Main's flow builds top-e04e's tree, so `make` from an empty build folder no longer reproduces top-e03; release 1.1 does.
+- Five findings of the second clock review stand for top-e04e's timing ECO and sign-off to show: the larger step from the scissor and snapshot registers into the core, the spread of gates on one root, the hold of the channel pipes' hops, the gated roots' drift at FF, and port skew where port registers stand behind gates.
+- `make signoff` has not run in one pass from an empty build folder on this flow: by the stage times of top-e03 and top-e04 that takes about 7 to 8 hours (the top's tree step, detailed route and timing ECO alone about 3.5 to 4 hours), which the machine's eight-hour sessions leave no room for. It last ran in main's checkout with main's build from commit `ea00f02`, every flow stage up to date (top-e03).
 - Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. Both still fail the same way on top-e03 with signoff 1.6d.
 - The timing ECO's route stopped on DRT-1231 at the same write buffer pin in top-e02, top-e03a and top-e03 and routed again, which costs about 45 minutes a run; the last hold passes at FF still put delay cells on paths that are long at SS, which the trim then mends.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (about 526,000 cells in all against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
