@@ -227,6 +227,10 @@ wire estimate by direction):
     counter snapshot mean less axi_clk mean (ps)           -3.2   -30 to +30  PASS
 
 With top-e04c's routing additions (+9.3 ps at the latest flop, +20.0 ps at
-the snapshot branch) every target keeps at least 6 ps of margin. The tree
+the snapshot branch) every target keeps at least 6 ps of margin. The hold
+passes of the tree step added 2,739, 6,304, 0, 27, 29 and 287 buffers (SS,
+FF, SS, FF, shift SS, shift FF; 9,386 against top-e03's 7,708), and left
+setup at SS at -78.7 ps (top-e03: -79.6 ps). The paths that took the
+additional buffers at FF were not traced. The tree
 step, its global route and its detailed route are the next runs of the
 flow; its timing ECO, trim, finish and sign-off have not been run.
