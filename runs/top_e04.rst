@@ -7,10 +7,12 @@ every corner but missed two of the nine clock targets: the latest register
 stood at 661.4 ps against 595 ps and the skew over the ``clk`` tree was
 150.0 ps against 100 ps, both on the top's own registers. top-e04 keeps
 top-e03's synthesis and placement (main's build) and builds the clock tree
-again. The tree-step runs (top-e04a to top-e04d) ran in folders of their own
-from that placement with the scripts of the branch that this record lands
-with. Figures marked "exploratory" come from sessions run by hand on copies
-of the databases.
+again. Each run started in a folder of its own from that placement. top-e04e
+ran the flow of commit ``28c8df2``; top-e04a to top-e04c ran earlier states of
+the same scripts, which differ as each run's paragraph says, and top-e04d
+(the boundary offset alone at 15 ps) was stopped before it gave a figure.
+Figures marked "exploratory" come from sessions run by hand on copies of the
+databases.
 
 Where top-e03's late registers stood
 ------------------------------------
