@@ -503,7 +503,12 @@ less 28 ps of uncertainty, outside the tile. The top passes that on as a
 300 ps output delay on ``scan_out``. The specification sets no functional
 budget for these ports, and the top's own wire from the last tile column to
 the east edge has no share of this one: it took 25 to 38 ps over it at SS at
-top-e01's tree step (estimate).
+top-e01's tree step (estimate). The latch drives its port weakly, so the
+timing ECO places each port buffer beside its tile pin and lets the buffer
+drive the 90 um to the east edge. On top-e04e's routed database that took
+the tile's arc from 303 to 285 ps and the buffer from 59 to 21 ps at SS, and
+the worst ``scan_out`` from -43.3 ps to -7.6 ps after the first setup pass
+(the moved nets estimated).
 
 The scan enable is held by case analysis only at sign-off. In the flow it is
 timed at the functional clock, so that its tree to every scan flop and clock

@@ -236,3 +236,128 @@ setup at SS at -78.7 ps (top-e03: -79.6 ps). The paths that took the
 additional buffers at FF were not traced. The tree
 step, its global route and its detailed route are the next runs of the
 flow; its timing ECO, trim, finish and sign-off have not been run.
+
+Routed top-e04e
+---------------
+
+top-e04e's global route (8 threads) ended with no overflow and 614,071 um of
+wire, and its detailed route (8 threads, 73 minutes) with 0 violations. The
+clock report on the routed database, extracted with the flow's OpenRCX (SS),
+before any ECO:
+
+::
+
+    Clock report: clk tree: 7112 top registers and the tiles' registers 497.6 to 590.5 ps; 431 axi_clk and matched registers apart
+    clk to tile clock pin, 16 pins, worst (ps)            367.2       <= 395  PASS
+    tile clock pins, 16 pins, spread (ps)                  12.5        <= 15  PASS
+    clk to any flop, top and tiles, worst (ps)            590.5       <= 595  PASS
+    skew, clk tree's top and tile registers (ps)           92.9       <= 100  PASS
+    clk to axi_clk register, all of them, worst (ps)      371.7       <= 420  PASS
+    scissor capture mean less axi_clk mean (ps)           +10.8   -30 to +30  PASS
+    counter snapshot mean less axi_clk mean (ps)          +15.4   -30 to +30  PASS
+
+All nine targets are met on the routed tree, with 4.5 ps of margin at the
+latest flop and 7.1 ps on the skew. The scissor and snapshot branches, aimed
+at the ``axi_clk`` mean, came out 10.8 and 15.4 ps after it.
+
+The SRAM clock pins
+-------------------
+
+The first run of the timing ECO on this database was stopped after its
+second pass. Its first lines:
+
+::
+
+    ECO: slow func hold before: setup -124.2 ps (tns -8702.2), hold -29.9 ps (246 endpoints), slew misses 6
+    ECO: typical func hold before: setup 12.4 ps (tns 0.0), hold -67.7 ps (302 endpoints), slew misses 0
+    ECO: slow func setup before: setup -405.5 ps (tns -32639.5), hold 19.3 ps (0 endpoints), slew misses 0
+
+Every hold miss at TT ended at a mask bank or tag bank SRAM, and the TT pass's
+delay cells on the paths into them took setup at SS to -405.5 ps. The clock
+arrivals at the SRAM pins (SS, the same extraction) showed the cause:
+
+.. list-table:: SRAM clock pins at SS, routed top-e04e
+   :header-rows: 1
+
+   * - SRAM
+     - Leaf net shared with
+     - Arrival
+     - Slew
+   * - mask bank 2
+     - mask bank 0, tag bank 0
+     - 708.9 ps
+     - 352.4 ps
+   * - tag bank 0
+     - mask banks 0 and 2
+     - 692.3 ps
+     - 318.5 ps
+   * - mask bank 0
+     - mask bank 2, tag bank 0
+     - 609.5 ps
+     - 149.6 ps
+   * - tag banks 1 to 3
+     - each other
+     - 585.7 to 604.4 ps
+     - 94.4 to 125.1 ps
+   * - setup store 0 to 2
+     - each other and one register
+     - 560.6 to 581.2 ps
+     - 45.2 to 87.1 ps
+   * - mask banks 1 and 3
+     - nothing
+     - 556.1, 556.5 ps
+     - 36.6, 38.0 ps
+
+The tree builder had clustered the east SRAMs' clock pins with one another.
+One BUFx16f drove two mask banks 62 um apart and a tag bank over 162 um of
+wire (M2 18 um, M3 33 um, M4 29 um, M5 54 um, M6 28 um, 3.9 kohm and 25 fF of
+wire) into three 25 fF pins. The registers around them stand at about 545 ps.
+top-e04c's database has the same clusters. Its wire on that net was
+2.8 kohm and 17 fF, and it was not timed at TT.
+
+The ECO now begins with a preparation step (``eco_prepare.tcl``) that drives
+each SRAM clock pin on a shared net from a BUFx12f placed beside the pin, so
+that the long leaf wire carries only buffer inputs. It added 9 buffers (mask
+banks 0 and 2, the four tag banks, the three setup store SRAMs) and took the
+wires off the nets that it split. The passes then began from:
+
+::
+
+    ECO: slow func hold before: setup -124.2 ps (tns -8702.1), hold -1.2 ps (1 endpoints), slew misses 6
+    ECO: typical func hold before: setup 12.5 ps (tns 0.0), hold -7.6 ps (7 endpoints), slew misses 0
+    ECO: slow func setup before: setup -124.2 ps (tns -8699.9), hold 19.3 ps (0 endpoints), slew misses 0
+
+The tree step should give each SRAM its own leaf in the same way. That change
+has not been made, since it needs a new tree step and route.
+
+The scan outputs
+----------------
+
+That second run was stopped after its ninth pass, with every path but the
+``scan_out`` ports within setup at SS. Each setup pass's repair (scan enable
+held low, as at sign-off) ended on them:
+
+::
+
+    final |  0 |  0 |  0 |  0 |  0 | +0.0% | -43.322 | -62913.1 | -510.8 | 19 | scan_out[7]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The path runs from a lockup latch in the last tile column to the east edge.
+The port buffers stood beside the ports, 90 um from the tile pins, so the
+latch drove 17 fF of wire and its arc took 302.9 ps at SS, and the buffer,
+with a slow input edge, added 58.9 ps. The functional-mode budget of 300 ps
+(plan, "Scan") leaves the top's wire no share. The preparation step now also
+moves each of the 16 port buffers beside its tile pin. On the estimate of
+the moved nets the tile's arc fell to 284.5 ps and the buffer's delay to
+21.0 ps, with 18.8 ps of wire after it, and the worst port after the first
+setup pass stood at -7.6 ps in place of -43.3 ps.
+
+The hold buffers in front of the scissor capture registers were traced on
+the same database. The scissor registers stand at the ``axi_clk`` latency,
+about 170 ps ahead of the dispatcher's clamp registers at FF, so the tree
+step's hold passes put up to twelve buffers on each register's output ahead
+of its fan-out. The multiplier paths into ``next_product_b`` share that
+output and carried those buffers, which made them the worst setup paths
+before the ECO (-124.2 ps). After the ECO's third setup pass they had
+10 ps of slack or more. Placing the hold delay on the clamp branch alone would
+keep it off the multiplier paths, and has not been tried.

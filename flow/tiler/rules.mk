@@ -155,14 +155,21 @@ TILER_ECO_SETUP_MARGIN ?= 10
 TILER_ROUTED_VT = ASAP7_USE_VT="RVT LVT SLVT"
 TILER_ECO_RUN = $(TILER_ORFS) $(TILER_ROUTED_VT) DONT_USE_CELLS="$(TILER_DONT_USE)" TYPICAL_LIB_FILES='$(TILER_TYPICAL_LIBS)' \
   SHIFT_SDC=$(PROJECT_ROOT)/constraints/tiler_shift.sdc ECO_SETUP_MARGIN=$(TILER_ECO_SETUP_MARGIN) run
-TILER_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,eco_extract.tcl eco_timing.tcl eco_route.tcl eco_access.tcl)
+TILER_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/tiler/,eco_prepare.tcl eco_extract.tcl eco_timing.tcl eco_route.tcl eco_access.tcl)
+TILER_SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 $(TILER_WORK)/eco.sha256: FORCE
-	$(call tiler_hash,$(TILER_ECO_INPUTS),timing ECO,$(TILER_ECO_PASSES) $(TILER_ECO_CHECKS) $(TILER_ECO_SETUP_MARGIN) $(TILER_ROUTED_VT))
+	$(call tiler_hash,$(TILER_ECO_INPUTS),timing ECO,$(TILER_ECO_PASSES) $(TILER_ECO_CHECKS) $(TILER_ECO_SETUP_MARGIN) $(TILER_ROUTED_VT) $(TILER_SRAM_CLOCK_BUFFER))
 
 $(TILER_WORK)/eco.stamp: $(TILER_WORK)/route.stamp $(TILER_WORK)/eco.sha256
 	rm -f $(TILER_WORK)/reports/asap7/tiler/base/eco_summary.txt $(TILER_WORK)/reports/asap7/tiler/base/eco_setup_reference.txt \
 	  $(TILER_RESULTS)/5_5_eco_*.odb $(TILER_RESULTS)/5_5_eco_*.spef
-	source=5_4_routed; step=1; \
+	$(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_0_prepare_rcx \
+	  ECO_SOURCE=5_4_routed
+	grep -q "^ECO: extraction done" $(TILER_LOGS)/5_5_eco_0_prepare_rcx.log
+	$(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_prepare.tcl RUN_LOG_NAME_STEM=5_5_eco_0_prepare \
+	  ECO_SOURCE=5_4_routed ECO_TARGET=5_5_eco_0_prepare SRAM_CLOCK_BUFFER=$(TILER_SRAM_CLOCK_BUFFER)
+	grep -q "^ECO: prepared: .* written" $(TILER_LOGS)/5_5_eco_0_prepare.log
+	source=5_5_eco_0_prepare; step=1; \
 	for pass in $(TILER_ECO_PASSES); do \
 	  set -- $$(echo $$pass | tr : ' '); target=5_5_eco_$${step}_$$1_$$2_$$3; \
 	  $(TILER_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/tiler/eco_extract.tcl RUN_LOG_NAME_STEM=$${target}_rcx \
