@@ -326,7 +326,12 @@ gates' roots tap the east trunk after four of its five stages.
        carry the larger step. The scissor capture registers' hold buffers
        then grow by about 20 ps on the stretch that their long clamp paths
        share, where top-e02 already lost setup, so their setup at SS must be
-       judged against the new step.
+       judged against the new step. On top-e04e the step at FF was about
+       170 ps, the tree step put up to twelve hold buffers on each scissor
+       register's output, and the multiplier paths that share it stood at
+       -124.2 ps at SS before the ECO. The ECO's setup passes mended them,
+       and sign-off's misses at SS lie elsewhere (run record "Top level: the
+       register trees rebuilt at their roots").
      - The tree step's root latencies against the budget, and sign-off setup
        at SS and hold at FF on the scissor capture paths
    * - 2

@@ -831,11 +831,31 @@ tree and routing.
      - top_e04
    * - top-e04e
      - tiler
-     - tree step from commit 28c8df2 (own folder, 6 threads)
-     -
-     -
-     -
-     -
-     -
-     - clock report at the tree step: latest flop 570.4 ps, skew 76.0 ps, scissor -3.6 ps, snapshot -3.2 ps, 9 of 9
+     - tree step from commit 28c8df2 (own folder, 6 threads), global route and detailed route (8 threads)
+     - -124.2 (routed, before any ECO)
+     - -8,702
+     - -67.7 (TT, routed, before any ECO; 302 endpoints, all at the mask and tag bank SRAMs)
+     - 0
+     - 0 (router)
+     - clock report at the tree step: latest flop 570.4 ps, skew 76.0 ps, scissor -3.6 ps, snapshot -3.2 ps, 9 of 9; routed: 590.5 ps, 92.9 ps, +10.8 ps, +15.4 ps, 9 of 9
+     - top_e04
+   * - top-e04e ECO
+     - tiler
+     - timing ECO from commit 872d261 (preparation step, nine passes, route of 5,188 nets with one DRT-1231 retry), trim (48 swaps) and finish, main's build, 8 threads
+     - -17.7 (after the trim, scan enable held)
+     - -78.6
+     - +0.7 (FF)
+     - 0
+     - 0 (router)
+     - clock report on the finished top: 590.5 ps, 92.0 ps, scissor +11.4 ps, snapshot +15.9 ps, 9 of 9; 52,263 standard cells, 1.6% SLVT; the first ECO run (without the preparation step) was stopped after its TT hold pass took setup at SS to -405.5 ps
+     - top_e04
+   * - top-e04e sign-off
+     - tiler
+     - signoff run --record from commit 872d261 on top-e04e's finished database
+     - -17.7 (scan_out[10]); registers -5.6
+     - -60.8 (ports), -17.8 (registers)
+     - +18.8 / +14.0 / +0.7 (SS / TT / FF)
+     - 0
+     - 0 (router)
+     - SIGNOFF FAIL on slack alone (setup at SS); lvs and parasitics open on their 'tool:' rows; scan shift 20 of 20 chains, well taps and abutting nets pass
      - top_e04

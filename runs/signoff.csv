@@ -15,16 +15,16 @@ lane_tile,timed_endpoints,20976
 lane_tile,wire_length_um,170023
 tiler,bench_cycles,9264
 tiler,bench_records_per_kcycle,999.4
-tiler,cell_area_um2,7140.85
+tiler,cell_area_um2,6918.68
 tiler,core_area_um2,190730
 tiler,die_area_um2,192999
 tiler,excepted_endpoints,8
 tiler,exceptions,10
-tiler,hold_slack_ns,0.006783
+tiler,hold_slack_ns,0.000701
 tiler,max_delays_ns,2.829
 tiler,period_ns,0.943
-tiler,power_mw,261.98
-tiler,setup_slack_ns,0.00548
+tiler,power_mw,261.952
+tiler,setup_slack_ns,-0.017679
 tiler,synth_cells,34157
 tiler,timed_endpoints,51748
-tiler,wire_length_um,518447
+tiler,wire_length_um,522864

@@ -361,3 +361,150 @@ output and carried those buffers, which made them the worst setup paths
 before the ECO (-124.2 ps). After the ECO's third setup pass they had
 10 ps of slack or more. Placing the hold delay on the clamp branch alone would
 keep it off the multiplier paths, and has not been tried.
+
+Timing ECO, trim and finish of top-e04e
+---------------------------------------
+
+The third run of the ECO (flow of commit ``872d261``, 8 threads) began with
+the preparation step and ran its nine passes in 27 minutes:
+
+.. list-table:: Timing ECO passes on top-e04e (flow's extraction, scan enable free)
+   :header-rows: 1
+
+   * - Pass
+     - Before
+     - After
+     - Nets changed
+   * - SS hold
+     - hold -1.2 ps (1 endpoint)
+     - hold +16.3 ps
+     - 31
+   * - TT hold
+     - hold -7.6 ps (7)
+     - hold +10.0 ps
+     - 69
+   * - SS setup
+     - setup -124.2 ps
+     - setup -27.7 ps
+     - 472
+   * - FF hold
+     - hold -19.1 ps (231)
+     - hold +10.0 ps
+     - 3,015
+   * - SS setup
+     - setup -90.9 ps
+     - setup -23.1 ps
+     - 27
+   * - FF shift hold
+     - hold -2.5 ps (3)
+     - hold +10.0 ps
+     - 133
+   * - SS setup, SS hold
+     - setup -117.6 ps
+     - unchanged
+     - 0
+   * - FF hold
+     - hold +9.4 ps
+     - hold +10.0 ps
+     - 6
+
+The pass summary times the scan enable as a free input, as the flow's
+constraints do, so that its tree is buffered. The shift mode's hold pass put
+delay on that tree, and from then on the summary's worst setup paths at SS
+end on scan enable pins (``u_reorder/landing_mask[0][81]/SE`` at -123.9 ps
+after the route), which sign-off holds constant in both modes. With the scan
+enable held low, each setup pass's own repair reported its worst endpoint at
+``scan_out[7]``: -16.9, -8.8 and -12.1 ps.
+
+The route of the 5,188 changed nets stopped on DRT-1231 in its third
+iteration, at ``u_intake/record_data[121]/D``, 40 minutes in. The second
+attempt, with that pin's net unrouted, finished with 0 violations in 67
+minutes. The checks on the routed database:
+
+::
+
+    typical func check before: setup 11.8 ps (tns 0.0), hold 14.0 ps (0 endpoints), slew misses 0
+    fast func check before: setup 24.8 ps (tns 0.0), hold 0.7 ps (0 endpoints), slew misses 0
+    fast shift check before: setup 905.1 ps (tns 0.0), hold 0.7 ps (0 endpoints), slew misses 0
+    slow func check before: setup -123.9 ps (tns -198410.1), hold 18.8 ps (0 endpoints), slew misses 0
+    ECO: slow func trim before: setup -17.7 ps (tns -115.7, 21 endpoints)
+    ECO: slow func trim after: setup -17.7 ps (tns -78.6, 13 endpoints)
+
+The trim, which holds the scan enable low, swapped 48 cells to faster twins
+and left 13 endpoints at SS. The worst of them are ``scan_out`` ports: the
+wire from the moved buffer to the port came out at 21.3 fF and 34.5 ps on
+``scan_out[10]`` (-17.7 ps) against 16.3 fF and 11.0 ps on ``scan_out[1]``
+(+1.1 ps). The others are edge products of the dispatcher (-6.2 ps at worst)
+and the drain's skid gate enables (-5.6 ps). The finish and the GDS followed
+(picture ``top_route_e04e.png``).
+
+Sign-off of top-e04e
+--------------------
+
+``make tiler-clock-report`` on the finished database (SS, the flow's final
+SPEF):
+
+::
+
+    clk to tile clock pin, 16 pins, worst (ps)            367.5       <= 395  PASS
+    tile clock pins, 16 pins, spread (ps)                  11.6        <= 15  PASS
+    clk to any flop, top and tiles, worst (ps)            590.5       <= 595  PASS
+    skew, clk tree's top and tile registers (ps)           92.0       <= 100  PASS
+    clk to axi_clk register, all of them, worst (ps)      371.9       <= 420  PASS
+    scissor capture mean less axi_clk mean (ps)           +11.4   -30 to +30  PASS
+    counter snapshot mean less axi_clk mean (ps)          +15.9   -30 to +30  PASS
+    SLVT share of standard cells (%)                       1.61        <= 28  PASS
+    Clock report: PASS, 9 targets met
+
+The ECO and the trim changed no clock cell, and the latest flop kept its
+590.5 ps. The two targets that three attempts had missed are met.
+
+``signoff run signoff/tiler.toml -j 8 --record`` on the same database (72
+minutes, summary in ``top_e04e_signoff_record.txt``):
+
+::
+
+    FAIL  slack        34 of 36 items passed, 190 s
+            fail setup/func/SS: -0.005595 ns (at least 0), out_ready to u_drain/g_skid[0].u_entry_gate/u_icg/ENA; 4 of 25532 endpoints miss, by 0.01782 ns in all
+            fail output_setup/func/SS: -0.017679 ns (at least 0), g_row[1].g_col[7].u_lane_tile/scan_out[2] to scan_out[10]; 9 of 342 endpoints miss, by 0.06077 ns in all
+    OPEN  parasitics   0 of 3 items passed, 185 s
+    OPEN  lvs          6 of 7 items passed, 1016 s
+    PASS  clocks       13 of 13 items passed, 862 s
+    PASS  drc          3 of 3 items passed, 4319 s
+    SIGNOFF FAIL tiler (not signed off): 26 passed; failed: slack; open: lvs, parasitics; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off timing, top-e03 against top-e04e
+   :header-rows: 1
+
+   * - Figure
+     - top-e03
+     - top-e04e
+   * - Setup, SS / TT / FF (functional)
+     - +5.5 / +36.0 / +47.6 ps
+     - -17.7 / +11.8 / +24.9 ps
+   * - Hold, SS / TT / FF (both modes)
+     - +10.5 / +13.0 / +6.8 ps
+     - +18.8 / +14.0 / +0.7 ps
+   * - Latest flop, skew (clock report)
+     - 661.4 ps, 150.0 ps
+     - 590.5 ps, 92.0 ps
+   * - Static IR drop, VDD / VSS
+     - 1.11%, 1.13%
+     - 1.11%, 1.13%
+
+Every other check passes. The two open items are the 'tool:' rows, which
+fail the same way as on top-e03; ``make tiler-well-taps`` (0 of 4,164 merged
+n-wells without a tap) and ``make tiler-abutting-nets`` (8,260 nets without a
+wire, each joining touching tile pins) pass on this GDS. ``make tiler-scan``
+shifts all 20 chains. The setup misses stand in ``signoff/pending`` as rows
+of their own. At SS the worst ports are those whose buffer-to-port wire came
+out long and on thin layers; the register misses are input paths from
+``out_ready`` into the drain's skid clock gates, which the ECO's passes
+left at -5.6 ps.
+
+``make flat-timing`` passes on top-e04e at SS and FF: all 122 pin groups
+within 10 ps (largest at SS: setup -6.4 ps, hold +3.4 ps; at FF: +1.8 ps,
++2.5 ps). The LEF, GDS, netlist and Liberty read-backs pass on its views
+(``make tiler-views``, then ``tiler-lef-check``, ``tiler-gds-check``,
+``tiler-netlist-check`` and ``tiler-model-check``). Their bad inputs were not
+run again on this database.

@@ -2,17 +2,17 @@
 
 Shetland-TLR is the binning tiler of the GPU. It takes one triangle setup record every two cycles on its west edge, clamps each bounding box to the scissor, walks it in 256-pixel macro-tiles and tests the three edges of every macro-tile against its 256 bins of 16x16 pixels in one of 16 hardened lane tiles. The east end puts the masks back into primitive order and sends one 280-bit coverage record per cycle out of the east edge. The block is hardened on ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts, as one top level (`tiler`) around 16 copies of the lane tile (`lane_tile`) and eleven SRAMs.
 
-![Routed top level, run top-e03: 816 x 236.5 um, the 16 lane tiles in two rows, the setup store SRAMs in the west end, the mask and tag banks in the east end, and the clock nets (trunks along the channels)](runs/top_route_e03.png)
+![Routed top level, run top-e04e: 816 x 236.5 um, the 16 lane tiles in two rows, the setup store SRAMs in the west end, the mask and tag banks in the east end, and the clock nets (trunks along the channels)](runs/top_route_e04e.png)
 
-The block is **not signed off**: only SIGNOFF PASS is. On top-e03 the top's `signoff run` (with `--record`, after the tile's run) gives SIGNOFF OPEN: 27 checks pass, and lvs and parasitics are open on their 'tool:' rows alone (below). In this release's `make signoff` the top's run had failed levels and record only, from a race with the tile's run (since fixed) and a record that still held top-e01's figures. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04 and again in this release's `make signoff`. The latest top, top-e03, keeps top-e02's placement, clock tree and route, runs the timing ECO again with the SLVT cells in its setup passes, and then a trim that swaps cells to faster twins of the same footprint on the routed database and keeps every wire (run record "Top level: SLVT in the timing ECO, and a trim by threshold-voltage swaps"). On top-e03 `signoff run` passes every check of the design but those two: setup and hold at every corner in both modes (setup +5.5 / +36.0 / +47.6 ps and hold +10.5 / +13.0 / +6.8 ps at SS / TT / FF; top-e02: -27.5 ps setup at SS, -15.0 ps hold at FF), port skew, slew, DRC, routing, power, IR drop and every function check. Two of the nine clock targets still miss on top-e03 (the top's own registers' latest latency and skew), three attempts having been made. A fourth, top-e04, rebuilds the register trees at their roots and meets both on its routed tree before any ECO (below); main's flow now builds that tree, and its timing ECO and sign-off have not been run. Release 1.1 is commit `35f2447` (tag `release-1.1`, note in doc/release.rst); release 1.0 was commit `d62461b`, made from top-e02. The figures below come from `make signoff` run from commit `ea00f02` in main's build, where every flow stage was up to date (the ECO built from commit `01f6ad1`, the trim and the finish from commit `ea00f02`), and from the top's recorded sign-off run started at commit `b593a1f` on the same database.
+The block is **not signed off**: only SIGNOFF PASS is. The lane tile is signed off: `signoff run` gives SIGNOFF PASS on tile-r04. The latest top, top-e04e, rebuilds the register trees at their roots (run record "Top level: the register trees rebuilt at their roots") and meets all nine clock targets on its finished database for the first time (`make tiler-clock-report`: latest flop 590.5 ps, skew 92.0 ps). Its `signoff run` (with `--record`) fails on setup at SS alone, by 17.7 ps: nine `scan_out` ports miss their functional-mode budget by up to 17.7 ps, and four drain clock gate enables behind `out_ready` by up to 5.6 ps. Hold passes at every corner in both modes (+18.8 / +14.0 / +0.7 ps at SS / TT / FF), and every other check passes but the two items with 'tool:' rows (below). The previous top, top-e03, passed setup and hold everywhere but missed two clock targets (latest flop 661.4 ps, skew 150.0 ps); its sign-off gave SIGNOFF OPEN on the two 'tool:' rows alone. Release 1.1 is commit `35f2447` (tag `release-1.1`, note in doc/release.rst), made from top-e03; release 1.0 was commit `d62461b`, made from top-e02. The top's figures below come from top-e04e: its tree step from commit `28c8df2`, its route from the same flow (commit `ae0e256`), its timing ECO, trim and finish from commit `872d261`, and its recorded sign-off run and own checks from commit `872d261` on that database, in main's build.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `top-d09` from commit `0ef4537` (branch `top-d09`, on top-d07's placement), `top-d10` from commit `a0717e2` (branch `top-d10`, on top-d07's placement, to global route), `top-d11` from commit `0ba34b2` (branch `top-d11`, merged into main as `bbeb2c9`), `top-e01` from commit `a612e10` (its tree step, global route and route in main's build), `top-e02` from commit `496e56f` through the detailed route and `adf0dc5` through the timing ECO and the finish (main's build, on top-e01's placement), `top-e03` on top-e02's route from commit `01f6ad1` through the timing ECO and `ea00f02` through the trim and the finish (main's build) and signed off by `make signoff` from commit `ea00f02`, `bench-03` ran on commit `6ed7bff` and `bench-04` on commit `51a94f2`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
+Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `top-d09` from commit `0ef4537` (branch `top-d09`, on top-d07's placement), `top-d10` from commit `a0717e2` (branch `top-d10`, on top-d07's placement, to global route), `top-d11` from commit `0ba34b2` (branch `top-d11`, merged into main as `bbeb2c9`), `top-e01` from commit `a612e10` (its tree step, global route and route in main's build), `top-e02` from commit `496e56f` through the detailed route and `adf0dc5` through the timing ECO and the finish (main's build, on top-e01's placement), `top-e03` on top-e02's route from commit `01f6ad1` through the timing ECO and `ea00f02` through the trim and the finish (main's build) and signed off by `make signoff` from commit `ea00f02`, `top-e04e` on top-e03's placement with its tree step from commit `28c8df2` and its global and detailed route from the same scripts (own folder), then through the timing ECO, trim, finish, views, own checks and `signoff run --record` from commit `872d261` (main's build), `bench-03` ran on commit `6ed7bff` and `bench-04` on commit `51a94f2`. Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period | 943 ps | met at both levels: the tile signed off, the top's setup and hold pass at every corner in sign-off | tile-r04, top-e03 |
+| Core period | 943 ps | met in the tile; the top misses setup at SS by 17.7 ps on `scan_out` and by 5.6 ps on four drain clock gate enables, and meets hold at every corner | tile-r04, top-e04e |
 | Lane tile setup slack, SS / TT / FF | at least 0 | +41.6 / +204.3 / +227.4 ps, both modes | tile-r04 |
 | Lane tile hold slack, SS / TT / FF | at least 0 | +23.9 / +14.7 / +4.5 ps, both modes | tile-r04 |
 | Tile insertion delay | at most 200 ps | 197.1 ps at the latest register, 170.1 ps mean (SS) | tile-r04, `make tile-clock-report` |
@@ -20,16 +20,16 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Tile edge registers | west early, east late, within 30 ps of the mean | west -3.4 ps, east +22.2 ps | tile-r04, `make tile-clock-report` |
 | Tile static IR drop | the tile's 0.5% share of 2% | 0.26% VDD, 0.25% VSS | tile-r04 |
 | Tile DRC, LVS, router violations | none | 0, clean, 0 | tile-r04 |
-| SLVT share | at most 28% of cells | 6.5% in the tile, 1.0% in the top (565 of 54,956 standard cells) | tile-r04, top-e03 |
-| Top setup slack, SS / TT / FF | at least 0 | +5.5 / +36.0 / +47.6 ps in the functional mode (worst: an edge product of the dispatcher at SS, the `scan_out` budget at TT and FF); the shift mode +865 ps or more; top-e02: -27.5 ps at SS on 33 endpoints | top-e03, top-e02 |
-| Top hold slack, SS / TT / FF | at least 0 | +10.5 / +13.0 / +6.8 ps, the same in both modes; top-e02: +12.2 / +15.5 / -15.0 ps | top-e03, top-e02 |
-| Top port skew at `clk` | 5% of the period, 47 ps | passes at SS, TT and FF (clocks check, 13 of 13 items) | top-e03 |
-| Top static IR drop | the top's 1.5% share of 2% | VDD 1.11%, VSS 1.13% | top-e03 |
-| Top insertion to tile pins, spread | 395 ps, 15 ps | 359.9 ps, 7.2 ps | top-e03, `make tiler-clock-report` |
-| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 661.4 ps, 150.0 ps (the `clk` tree without the branch matched to `axi_clk`; the top's own registers, the tiles' registers at most 557.0 ps), 388.5 ps | top-e03, `make tiler-clock-report` |
-| Top routing | no violations | 0 router violations after the route and after the timing ECO's route, routing passes, and DRC passes (394 windows of 1,968, drawn by sign-off) | top-e03 |
-| Top utilization | | 77.6% of the core, macros included; 54,956 standard cells; die 816.0 x 236.5 um, 192,999 um2 (goal at most 197,000) | top-e03 |
-| Tile models against flat timing | within 10 ps on every tile-boundary path | on top-e03 all 122 pin groups within 10 ps at SS (largest setup -6.4 ps, hold +3.4 ps) and at FF (+1.8 ps, +2.5 ps) | top-e03, `make flat-timing` |
+| SLVT share | at most 28% of cells | 6.5% in the tile, 1.6% in the top (842 of 52,263 standard cells) | tile-r04, top-e04e |
+| Top setup slack, SS / TT / FF | at least 0 | -17.7 / +11.8 / +24.9 ps in the functional mode, worst at `scan_out[10]` at each corner (9 of 342 port endpoints miss at SS); register paths at SS -5.6 ps, from `out_ready` to the drain's skid gate enables (4 of 25,532 endpoints); the shift mode +866 ps or more; top-e03: +5.5 / +36.0 / +47.6 ps | top-e04e, top-e03 |
+| Top hold slack, SS / TT / FF | at least 0 | +18.8 / +14.0 / +0.7 ps, the same in both modes; top-e03: +10.5 / +13.0 / +6.8 ps | top-e04e, top-e03 |
+| Top port skew at `clk` | 5% of the period, 47 ps | passes at SS, TT and FF (clocks check, 13 of 13 items) | top-e04e |
+| Top static IR drop | the top's 1.5% share of 2% | VDD 1.11%, VSS 1.13% | top-e04e |
+| Top insertion to tile pins, spread | 395 ps, 15 ps | 367.5 ps, 11.6 ps | top-e04e, `make tiler-clock-report` |
+| Top insertion to any flop, skew, divided clock | 595 ps, 100 ps, 420 ps | 590.5 ps, 92.0 ps (the `clk` tree without the branch matched to `axi_clk`; the top's own registers and the tiles' registers, which stand at most at 564.6 ps), 371.9 ps; scissor and snapshot registers +11.4 and +15.9 ps from the `axi_clk` mean (30 ps); top-e03: 661.4 ps, 150.0 ps, 388.5 ps | top-e04e, `make tiler-clock-report` |
+| Top routing | no violations | 0 router violations after the route and after the timing ECO's route, routing passes, and DRC passes (394 windows of 1,968, drawn by sign-off) | top-e04e |
+| Top utilization | | 77.4% of the core, macros included; 52,263 standard cells; die 816.0 x 236.5 um, 192,999 um2 (goal at most 197,000) | top-e04e |
+| Tile models against flat timing | within 10 ps on every tile-boundary path | all 122 pin groups within 10 ps at SS (largest setup -6.4 ps, hold +3.4 ps) and at FF (+1.8 ps, +2.5 ps) | top-e04e, `make flat-timing` |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4 | bench-03 (`+test=workload`) |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 20 of 20 | bench-04, tile-r04 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | bench-03, tile-r04 |
@@ -51,21 +51,21 @@ Closed:
 - The views of both levels (GDS, LEF, Liberty at SS, TT and FF written one corner a session, netlist, SPEF for each sign-off corner, SDC for each mode, pin order) are written by `make tile-views` and `make tiler-views`, and each kind is read back by a short check that rejects its bad input (`make tile-lef-check` and the rest).
 - The tile's Liberty models carry an early clock-to-output twin for hold, the tile's own derates on their checks, and tables over the clock and input transitions. They agree with flat timing within 10 ps on all 122 tile-boundary pin groups at SS and FF on top-e01, once flat timing also carries the tiles' own port wires on the 8,260 nets between abutting tiles (run record "Lane tile: timing models against flat timing", tile-ft03).
 - The top's floorplan is held to its targets in CI (`make tiler-check`: tiles R0 and abutted, channels 9.672 to 9.768 um, SRAM orientation and pin sides, port sides, signal layers M2 to M7, power on M8 and M9) and rejects a mirrored tile.
-- The top's clock estimate holds to the route: top-e02's setup at SS read -70.8 ps at the tree step and -71.1 ps on the routed database, where top-e01 read -62.3 and -86.6 ps. Port skew, clock slew and data slew pass; the tile pins stand at 359.9 ps with a spread of 7.2 ps.
-- The timing ECO on the routed database is a flow stage (`make tiler-eco`): it extracts in a session of its own, since OpenRCX rewrites every wire of the database it extracts; repairs slew, hold at SS, TT and FF and the shift mode's output hold one corner a session; repairs setup at SS with the SLVT twins after each later hold pass; gives scan inputs that miss hold nets of their own first; and routes the changed nets once. On top-e03 it rerouted 6,368 nets with 0 violations.
-- The trim (`make tiler-trim`) closes setup at SS on the routed database by swaps to faster twins of the same footprint alone: on top-e03 it took setup at SS from -69.5 to +5.5 ps with 82 swaps and every wire kept, where the last passes' delay cells stood on the counters' paths.
-- Top sign-off on top-e03: SIGNOFF OPEN, every check passes but the two items with 'tool:' rows (below); setup and hold pass at every corner in both modes, for the first time at the top (run records "Top level: SLVT in the timing ECO, and a trim by threshold-voltage swaps", top_e03_signoff_record.txt).
+- The top's clock targets: top-e04e meets all nine on its finished database (`make tiler-clock-report`, SS: tile pins 367.5 ps with a spread of 11.6 ps, latest flop 590.5 ps, skew 92.0 ps, latest `axi_clk` register 371.9 ps, scissor and snapshot registers +11.4 and +15.9 ps from the `axi_clk` mean), where three earlier attempts had missed the latest flop and the skew (top-e03: 661.4 ps and 150.0 ps). The fourth attempt feeds the channel registers from the west end on roots of their own, lets a root drive up to four gates within 60 um without a tree, sizes each root's last delay buffer, places the boundary registers 15 ps from the tile flops, and aims the scissor and snapshot branches at the `axi_clk` mean (run record "Top level: the register trees rebuilt at their roots"). Port skew, clock slew and data slew pass in sign-off.
+- The timing ECO on the routed database is a flow stage (`make tiler-eco`). It first drives each SRAM clock pin on a shared leaf from a buffer beside the pin and moves the scan output port buffers beside the tile pins that drive them; on top-e04e three SRAMs had shared one leaf buffer over 162 um of wire (709 ps and 352 ps of slew at SS), which took the SS hold misses from 246 endpoints to 1. It extracts in a session of its own, since OpenRCX rewrites every wire of the database it extracts; repairs slew, hold at SS, TT and FF and the shift mode's hold one corner a session; repairs setup at SS with the SLVT twins after each later hold pass; gives scan inputs that miss hold nets of their own first; and routes the changed nets once. On top-e04e it rerouted 5,188 nets with 0 violations.
+- The trim (`make tiler-trim`) mends setup at SS on the routed database by swaps to faster twins of the same footprint alone: on top-e03 it took setup at SS from -69.5 to +5.5 ps with 82 swaps and every wire kept; on top-e04e it made 48 swaps and took the misses from 21 endpoints to 13, whose worst, on `scan_out`, no swap reaches.
+- Top sign-off on top-e04e: SIGNOFF FAIL on slack alone, that is setup at SS (below); 26 checks pass, and lvs and parasitics are open on their 'tool:' rows; hold passes at every corner in both modes (runs/top_e04e_signoff_record.txt). On top-e03 it gave SIGNOFF OPEN on the two 'tool:' rows alone (run records "Top level: SLVT in the timing ECO, and a trim by threshold-voltage swaps" and "Top level: the register trees rebuilt at their roots").
 - The routed top's views are written (`make tiler-views`), once the script leaves the constraints' driving cells out: `set_drive 0` does not replace a driving cell, and `write_timing_model` had timed every input behind it (margins up to 55.13 ps off on top-e02). The LEF, GDS, netlist and Liberty read-backs pass on them at both levels. The netlist read-back counts a driver with no load apart, reads the kit's clock gates without their conditional output arcs (with its test enable held, `ICGx1` had passed no rising edge, which left the registers behind the gates unconstrained in the shift mode), and checks that each mode holds every scan enable pin and that every clock gate passes a rising edge (run record "Netlist read-back in the shift mode", netlist-s02). The top's Liberty times the `axi_clk` registers from the `clk` port, since `write_timing_model` writes no arc for a clock made inside the level, and the Liberty read-back applies the constraints' derates in its wrapper: all 29 port groups agree with the top's own timing within 2.5 ps at SS, TT and FF, apart from the two resets, whose `set_max_delay` has no Liberty form (run record "Top level: the Liberty views against the top's own timing", top-m03).
-- The scan shift passes on all 20 chains of top-e03 (`make tiler-scan`). `make flat-timing` passes on top-e03: the tile's models agree with flat timing within 10 ps on all 122 pin groups at SS and FF.
-- `make four-state`, `make tiler-well-taps` and `make tiler-abutting-nets` pass and reject their bad inputs. The last two stand in for the two 'tool:' rows below.
+- The scan shift passes on all 20 chains of top-e04e (`make tiler-scan`). `make flat-timing` passes on top-e04e, as on top-e03: the tile's models agree with flat timing within 10 ps on all 122 pin groups at SS (largest setup -6.4 ps, hold +3.4 ps) and at FF (+1.8 ps, +2.5 ps). The LEF, GDS, netlist and Liberty read-backs pass on top-e04e's views.
+- `make four-state`, `make tiler-well-taps` and `make tiler-abutting-nets` pass and reject their bad inputs; the last two pass on top-e04e (0 of 4,164 merged n-wells without a tap; 8,260 nets without a wire, each joining touching tile pins) and stand in for the two 'tool:' rows below.
 
 Open (each in `signoff/pending` with its figure):
 
-- Top clock targets: 2 of 9 missed on top-e03, whose tree is top-e02's (any flop 661.4 ps against 595, skew 150.0 ps against 100, both on the top's own registers). On top-e03's routed tree the west root's registers in the middle channel had drawn that root's tree into the channel, so that 189 west-end registers stood behind a detour of eight buffers at up to 661.4 ps, and the east gates' roots, two buffer levels above their gates, set a common latency of 577.9 ps. The fourth attempt, top-e04, feeds the channel registers from the west end on roots of their own, lets a root drive up to four nearby gates without a tree, sizes each root's last delay buffer, and places the boundary registers against the tile flops (plan reviewed again before routing, doc/design_review.rst, "Clock plan review, second round"). Routed and extracted before any ECO, top-e04c meets the latest flop (585.8 ps) and skew (90.1 ps) but misses the counter snapshot match (+35.6 ps against 30 ps); top-e04e aims that branch at the `axi_clk` mean and meets all nine targets at its tree step (latest flop 570.4 ps, skew 76.0 ps, snapshot -3.2 ps), and its route, timing ECO and sign-off have not been run (run record "Top level: the register trees rebuilt at their roots"). Main's flow builds top-e04e's tree, so `make` from an empty build folder no longer reproduces top-e03; release 1.1 does.
-- Five findings of the second clock review stand for top-e04e's timing ECO and sign-off to show: the larger step from the scissor and snapshot registers into the core, the spread of gates on one root, the hold of the channel pipes' hops, the gated roots' drift at FF, and port skew where port registers stand behind gates.
+- Top setup at SS on top-e04e (two rows in `signoff/pending`): nine `scan_out` ports miss their functional-mode budget by up to 17.7 ps, where the moved port buffer drives 90 um of wire to the east edge on thin layers (34.5 ps of wire on `scan_out[10]` against 11.0 ps on `scan_out[1]`), and four of the drain's skid clock gate enables miss by up to 5.6 ps from `out_ready`. Neither has been attempted beyond the ECO's passes and the trim. Main's flow builds top-e04e, so `make` from an empty build folder no longer reproduces top-e03; release 1.1 does.
+- Second clock review findings on top-e04e: the larger step from the scissor registers into the core put up to twelve hold buffers on each scissor register's output at the tree step, ahead of the multiplier paths that share it (-124.2 ps at SS before the ECO, mended by its setup passes); hold at FF is +0.7 ps. The gates spread on one root, the hold of the channel pipes' hops, the gated roots' drift at FF and port skew behind gates were not traced apart, and sign-off's hold and clocks checks pass on them. The tree builder still clusters the SRAMs' clock pins with one another, which the ECO mends afterwards; the tree step itself does not yet give each SRAM its own leaf.
 - `make signoff` has not run in one pass from an empty build folder on this flow: by the stage times of top-e03 and top-e04 that takes about 7 to 8 hours (the top's tree step, detailed route and timing ECO alone about 3.5 to 4 hours), which the machine's eight-hour sessions leave no room for. It last ran in main's checkout with main's build from commit `ea00f02`, every flow stage up to date (top-e03).
-- Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. Both still fail the same way on top-e03 with signoff 1.6d.
-- The timing ECO's route stopped on DRT-1231 at the same write buffer pin in top-e02, top-e03a and top-e03 and routed again, which costs about 45 minutes a run; the last hold passes at FF still put delay cells on paths that are long at SS, which the trim then mends.
+- Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. Both still fail the same way on top-e03 and top-e04e with signoff 1.6d.
+- The timing ECO's route stopped on DRT-1231 in top-e02, top-e03a, top-e03 and top-e04e (at `u_intake/record_data[121]/D`) and routed again, which costs about 40 minutes a run. The tree step takes about 68 minutes, since each sized delay buffer is re-estimated for every candidate cell. top-e04e's hold passes at the tree step added 9,386 buffers; only the scissor registers' were traced.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (about 526,000 cells in all against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
 - Six top mutants survive (28 of 30 caught): three are equivalent, one keeps its coverage exclusion, and survivors 90 and 98 are proved unreachable (above).
 - CI takes 28 to 37 minutes, over its 20-minute aim.
