@@ -185,7 +185,7 @@ Each is synchronized in its own domain, and ``clk`` must run during both.
      - 26 ``clk`` cycles
      - The AXI registers, the committed scissor and the counters
    * - ``rst_axi_n``
-     - 8 ``axi_clk`` cycles (16 ``clk`` cycles)
+     - 16 ``clk`` cycles, at least 8 of them with ``clk_phase`` high
      - Every primitive and record in the core
 
 At power-up, assert both resets together while ``clk`` runs, release each

@@ -62,7 +62,7 @@ cycle after its logic has left reset.
      - AXI registers, committed scissor, status counters and their snapshot,
        ``axi_clk`` phase.
    * - ``rst_axi_n``
-     - 8 ``axi_clk`` cycles (16 ``clk`` cycles)
+     - 16 ``clk`` cycles, at least 8 of them with ``clk_phase`` high
      - AXI slave state, scissor registers and committed scissor (to the full
        screen), status counters and their snapshot.
      - All core state and traffic.
@@ -74,7 +74,8 @@ reset. Likewise
 ``axi_rvalid`` fall within three ``axi_clk`` cycles after ``rst_axi_n`` falls
 and stay low until the AXI logic has left reset.
 They are high again within six cycles of their domain after the reset input
-rises. A transfer offered in the first cycle in which the ready output is high
+rises. Each of these windows is counted from the first edge of the domain's
+clock that samples the reset input at its new level. A transfer offered in the first cycle in which the ready output is high
 again is accepted.
 
 A transfer that completes before the ready outputs fall was accepted before
@@ -120,7 +121,9 @@ Intake
      - Setup record.
 
 ``in_ready`` is a register output. It is low in the cycle after every
-accepted record, so at most one record is accepted every two cycles. The
+accepted record, so at most one record is accepted every two cycles.
+``in_valid`` may fall, and ``in_data`` may change, in any cycle in which no
+record is accepted. The
 intake's record register and the setup store hold at most 256 records. A
 record counts from the cycle after it is accepted until the store passes it to
 the dispatcher's fetch register. The store does that only in a read slot (the
@@ -130,9 +133,12 @@ dispatcher in the same cycle. When an accepted record brings the count to
 256, ``in_ready`` stays low from the next cycle on. It rises in the cycle after
 the store next passes a record on, and a record accepted then brings the count
 back to 256. For example, with ``out_ready`` low and one-tile primitives, the
-block takes 520 records before it stops: 256 in the intake and the store, one
-each in the fetch, next, walk and corner registers, 256 behind the reorder
-credits and 4 in the drain's output register and skid. If ``out_ready`` then
+block takes 522 records before it stops: 256 in the intake and the store, one
+in the fetch register, three in the dispatcher's next-primitive queue, one each
+in the walk and corner registers, 256 behind the reorder credits and 4 in the
+drain's output register and skid. At most 260 jobs are issued and not yet
+transferred: 256 behind the reorder credits and 4 in the drain's output
+register and skid. If ``out_ready`` then
 rises so that a record leaves in cycle R, its credit returns through the credit
 pipe and the dispatcher issues the waiting job and empties the fetch register
 in cycle R+8. ``in_ready`` is high again in cycle R+9 when R+8 is a read slot,
@@ -268,11 +274,20 @@ within a primitive. ``out_valid`` never falls without a transfer, except when
 Throughput and latency
 ----------------------
 
-With ``out_ready`` high, the block takes one job and sends one record per
-``clk`` cycle for any mix of jobs, once the setup store holds enough
-primitives. Because the intake takes one record every two cycles, a sustained
-rate of one record per cycle needs primitives of at least two macro-tiles
-each.
+With ``out_ready`` high and the setup store never empty, the dispatcher
+issues one job and the block sends one record per ``clk`` cycle as long as
+every run of n successive primitives covers at least 2n - 4 macro-tiles. Each
+primitive takes one read slot of the setup store, one every two cycles, and a
+primitive whose clamped box is empty counts as one of no macro-tiles. Runs of
+primitives of two or more macro-tiles always qualify, and so do mixes with up
+to two empty primitives in a row, such as an empty primitive followed by three
+primitives of three macro-tiles, or two empty primitives followed by six of
+three. Because the intake takes one record every two cycles, the store stays
+full only while the primitives cover two macro-tiles on average.
+
+This is a sustained rate. Records leave in sequence order, so a record that
+takes longer from issue to the east end than every record before it since the
+block was last idle delays the output by the difference.
 
 AXI4-Lite
 ---------
@@ -288,7 +303,8 @@ the cycle after its address handshake, and ``axi_rvalid`` rises in the cycle
 after that. ``axi_arready`` is low from the cycle after the address handshake
 until the cycle after the read data has been taken. The read and write
 channels never wait for each other. ``axi_awprot`` and ``axi_arprot`` are not
-implemented.
+implemented. Every AXI output is driven from registers on ``axi_clk``, with no
+path from any input.
 
 A read and a write of the same register meet only in the register. The read
 returns the new value when its address handshake comes at least one cycle
@@ -376,13 +392,14 @@ writable register.
      - ``PRIMS_ACCEPTED``
      - RO
      - 0
-     - Records accepted at the intake
+     - Records accepted at the intake since counting last started
    * - ``0x14``
      - ``PRIMS_FINISHED``
      - RO
      - 0
-     - Primitives whose last job the dispatcher has issued, or that issued
-       no job
+     - Primitives accepted since counting last started whose last job the
+       dispatcher has issued, that issued no job, or that a core reset
+       discarded
    * - ``0x18``
      - ``JOBS_ISSUED``
      - RO
@@ -438,14 +455,29 @@ snapshot, and a later read returns the new one.
 
 A primitive whose clamped box is empty is counted in ``PRIMS_FINISHED`` when
 the dispatcher drops it, which can be before the primitive ahead of it has
-finished, and two primitives can finish in one cycle.
+finished, and two primitives can finish in one cycle. The dispatcher takes the
+primitives from the setup store in order, at most one every two cycles, and
+drops an empty one as it takes it.
+
+``PRIMS_FINISHED`` never exceeds ``PRIMS_ACCEPTED``, and the two are equal
+once every accepted primitive has finished or been discarded, whichever
+resets came in between.
 
 The counters and the snapshot are held at zero while the AXI logic is in
-reset, and a snapshot that was requested but not yet taken is dropped.
-Counting starts again two ``clk`` cycles before the AXI ready outputs rise
-after the reset. A core reset keeps the counters. Events already in the
-credit pipe when a core reset is asserted are counted, and records that the
-east end discards during the reset are not.
+reset, and a snapshot that was requested but not yet taken is dropped. The
+AXI ready outputs rise together. If they are first high again in cycle T, the
+counters count the intake handshakes, finished primitives and jobs of cycle
+T - 3 and later, and the ``out_`` transfers and stall cycles of cycle T - 9
+and later. Primitives that were accepted but had not finished when counting
+started again keep running, and as many finish events as there were such
+primitives are left out of ``PRIMS_FINISHED``, so that it counts only the
+primitives accepted since.
+
+A core reset keeps the counters and counts every primitive that it discards
+as finished: while the core logic is in reset, ``PRIMS_FINISHED`` is loaded
+with ``PRIMS_ACCEPTED`` in every cycle. Events already in the credit pipe when
+a core reset is asserted are counted, and records that the east end discards
+during the reset are not.
 
 Scissor
 ~~~~~~~
@@ -462,9 +494,9 @@ A primitive accepted in or after the first ``clk`` cycle in which the
 ``SCISSOR_Y`` write's ``axi_bvalid`` is high uses the new scissor. For a
 primitive accepted earlier and still in the setup store, which scissor applies
 is free, since it depends on how many records the store holds. An AXI reset
-acts as a commit of the full screen, and every primitive accepted after the
-AXI ready outputs have risen again uses the full screen until the next
-commit.
+acts as a commit of the full screen, and every primitive accepted in or after
+the first ``clk`` cycle in which the AXI ready outputs are high again uses the
+full screen until the next commit.
 
 To change the scissor between draws, stop offering records, take snapshots
 until ``PRIMS_FINISHED`` equals ``PRIMS_ACCEPTED``, and then write the

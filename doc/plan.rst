@@ -77,7 +77,9 @@ Data flow
 A record accepted at the intake is written to the setup store. The
 dispatcher reads it when it starts the primitive, samples the committed
 scissor, clamps the box and walks the touched macro-tiles, ``ty`` in the outer
-loop. For each macro-tile it computes the three edge values at the tile
+loop. It drops a primitive whose clamped box is empty and queues up to three
+clamped primitives ahead of the walk, since the store passes on one primitive
+every two cycles and an empty one brings no job. For each macro-tile it computes the three edge values at the tile
 origin by adding ``A*2^16`` for each step in x and ``B*2^16`` for each row,
 subtracts one for an edge whose top-left flag is clear, and saturates the
 value to plus or minus 2^43. The edges vary by less than 2^38 across one
@@ -523,12 +525,22 @@ routed lane tile and the top's clock trees had run on it. A later RTL change
 needs a reason from a report, a review or a failing test, and goes through
 the same bench, mutant, coverage and sign-off runs.
 
-One RTL change has been made since: commit ``4cfc9d6`` keeps the counters'
-sums (``count_plus_one``, ``count_plus_two``, ``count_plus_three``) as nets
-of their own with ``(* keep *)``. Its reason is in the sign-off reports:
+Two RTL changes have been made since. Commit ``4cfc9d6`` keeps the counters'
+sums (now ``count_plus_one`` and ``count_plus_two``) as nets of their own with
+``(* keep *)``. Its reason is in the sign-off reports:
 ``in_valid`` into the counters missed setup on every routed top (top-d07
 -131 ps), since synthesis folded the event into each incrementer's carry
 chain. The function is unchanged; the bench, mutants and coverage passed on it
 with the same seven surviving mutants, and top-d11 was built from it (run
 record "Top level: double spacing on every tree net, a calibrated clock wire
 estimate, and the counters' sums kept").
+
+The second change mends two faults that failing bench cases showed. The
+counters now count a primitive that a core reset discards as finished, and
+after an AXI reset leave out the finish events of the primitives that were in
+flight when counting started again, so that ``PRIMS_FINISHED`` equals
+``PRIMS_ACCEPTED`` at idle after any reset. The dispatcher queues up to three
+clamped primitives ahead of the walk in place of one, so that empty
+primitives no longer cost issue cycles with the setup store full. The bench
+cases, the rate model and the layout run that follow it are in the run record
+"Top level: counters across resets and the next-primitive queue".

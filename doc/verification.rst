@@ -35,15 +35,18 @@ runs whose traffic they need.
        changes between draws, AXI traffic alongside
    * - ``+test=stalls``
      - Sustained traffic with short output stalls, 24 core resets in a stream
-       of heavy jobs, and the full setup store
+       of heavy jobs, the full setup store, and the rate with empty
+       primitives
    * - ``+test=workload``
      - Sustained workload for the throughput figure and the power activity,
        then every job at a reservation of 16
    * - ``+test=core_reset +verilator+rand+reset+2``
      - Core reset alone from a random start, at the counter step and in
-       mid-traffic
+       mid-traffic, then the counters after a core reset that discards held
+       primitives
    * - ``+test=axi_reset +verilator+rand+reset+2``
-     - AXI reset alone from a random start and with core traffic running
+     - AXI reset alone from a random start and with core traffic running,
+       then the counters after an AXI reset with primitives held
    * - ``+test=both_reset +verilator+rand+reset+2``
      - Both resets together from a random start and in mid-traffic
    * - ``+test=reset_sweep``
@@ -141,7 +144,7 @@ before write cycle 3 discards the write without a response, as the
 specification allows, and the bench then checks that the scissor registers
 and counters read their reset values.
 
-All of these runs passed in bench-04 (run record "Bench and mutants").
+All of these runs passed in bench-06 (run record "Top level: counters across resets and the next-primitive queue").
 
 Full setup store
 ----------------
@@ -149,17 +152,57 @@ Full setup store
 ``+test=stalls`` ends with four rounds that fill the setup store. The output
 is held off, and one-tile primitives of the random case are offered in every
 cycle. The bench checks that records are taken exactly every second cycle,
-that exactly 520 are taken before ``in_ready`` stays low, and that
+that exactly 522 are taken before ``in_ready`` stays low, and that
 ``in_ready`` rises in the cycle that the interface specification gives
 (section "Intake") once ``out_ready`` rises. Two rounds raise ``out_ready``
 so that the fetch falls in a read slot and two so that it does not::
 
-    bench: full store round 0: 520 records taken with out_ready low, in_ready low from cycle 23026
-    bench: full store round 0: out_ready high from cycle 23091, in_ready rose in cycle 23100, expected 23100
-    bench: full store round 1: out_ready high from cycle 25022, in_ready rose in cycle 25032, expected 25032
+    bench: full store round 0: 522 records taken with out_ready low, in_ready low from cycle 23020
+    bench: full store round 0: out_ready high from cycle 23085, in_ready rose in cycle 23094, expected 23094
+    bench: full store round 1: out_ready high from cycle 25020, in_ready rose in cycle 25030, expected 25030
 
 The read slots are found from the ports, as the first cycle of ``in_ready``
 after the last core reset.
+
+The same run then fills the store with repeating mixes of empty primitives
+(``x_min`` above ``x_max``) and primitives of three or four macro-tiles in one
+row, with the output always ready, and counts the records sent over 6,000
+cycles once the store is full. Each mix must give at least 5,940. The mixes
+are E 3 3 3, E 3 3 3 3, E followed by five and by seven 3s, E E followed by
+six 3s, and E 3 3 3 E 4 4, where E is an empty primitive and a digit the
+number of macro-tiles::
+
+    bench: mix E E 3 3 3 3 3 3: 6000 records in 6000 cycles
+
+The rate condition of the interface specification (section "Throughput and
+latency") is checked beyond these mixes by ``model/dispatch_rate.py``, a
+cycle model of the store's read slots, the fetch register, the next-primitive
+queue and the walk. It runs every repeating mix of up to six primitives of at
+most six macro-tiles that meets the condition, and 300 random sequences that
+mix in primitives of up to 64, and fails on any cycle without a job while
+work is waiting. It is a model of the RTL's handshakes, not the RTL. CI runs
+it, and runs it again with a queue of one entry, where it fails.
+
+Counters across resets
+----------------------
+
+Two cases hold two-tile primitives with the output held off: 300 are taken,
+260 jobs issue, 130 primitives finish and 170 wait in the intake, the setup
+store and the dispatcher. About 700 cycles after the first record, the
+``+test=core_reset`` run resets the core for 26 cycles, drains 20 one-tile
+primitives, and takes snapshots as the integration notes' scissor procedure
+does until ``PRIMS_FINISHED`` equals ``PRIMS_ACCEPTED``, failing after four.
+The ``+test=axi_reset`` run resets the AXI domain alone for 16 ``clk`` cycles
+instead and lets the core drain with no record offered::
+
+    bench: after the core reset: snapshot 1, PRIMS_ACCEPTED 320, PRIMS_FINISHED 320
+    bench: after the AXI reset: snapshot 1, PRIMS_ACCEPTED 0, PRIMS_FINISHED 0
+
+Each case follows the run's first case after both resets. Every counter
+check of the bench expects the rule of the interface specification (section
+"Counters"): a core reset counts each discarded primitive as finished, and
+after an AXI reset the two primitive counters are equal once the block is
+idle.
 
 Write buffers and lane queues
 -----------------------------

@@ -80,6 +80,11 @@ check partial-bound tests/partial_bound.py
 check partial-bound-rejects scripts/expect_reject.sh '^partial_bound: FAIL, 12 partial children exceed the limit of 11' \
   tests/partial_bound.py --limit 11
 
+# Hold the dispatcher's front end to the rate condition of the interface specification
+check dispatch-rate model/dispatch_rate.py
+check dispatch-rate-rejects scripts/expect_reject.sh '^dispatch_rate: FAIL, [0-9]+ of [0-9]+ runs lost a cycle' \
+  model/dispatch_rate.py --queue 1
+
 # Take the lane tile through placement and hold it to the floorplan
 check tile-place make tile-place
 check tile-floorplan-targets make tile-check

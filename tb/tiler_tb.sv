@@ -452,7 +452,10 @@ module tiler_tb;
         core_overlap = 1'b0;
         core_release_edges = 1;
         core_ready_seen = 1'b0;
+
+        // Count every primitive that the reset discarded as finished, as PRIMS_FINISHED does
         if (checking) begin
+          total_finished = total_finished + board_prim.size();
           board_flush();
         end
       end else if (core_release_edges > 0 && core_release_edges <= READY_RISE_EDGES) begin
@@ -937,8 +940,8 @@ module tiler_tb;
           if (delta < expected) begin
             fail($sformatf("%s: NODE_EVALS rose by %0d, below %0d", where, delta, expected));
           end
-        end else if (core_reset_since_snapshot && (index == 1 || index == 2 || index == 5)) begin
-          if (delta < expected || (index == 1 && delta > snapshot_value[0] - baseline_value[0])) begin
+        end else if (core_reset_since_snapshot && (index == 2 || index == 5)) begin
+          if (delta < expected) begin
             fail($sformatf("%s: %s rose by %0d across a core reset, bench saw %0d", where, counter_name[index],
                            delta, expected));
           end
@@ -946,8 +949,9 @@ module tiler_tb;
           fail($sformatf("%s: %s rose by %0d, bench counted %0d", where, counter_name[index], delta, expected));
         end
       end
-      $display("bench: %s: counters checked (%0d accepted, %0d jobs, %0d records, %0d stalls, %0d node evaluations, %0d chain waits)",
-               where, snapshot_value[0] - baseline_value[0], snapshot_value[2] - baseline_value[2],
+      $display("bench: %s: counters checked (%0d accepted, %0d finished, %0d jobs, %0d records, %0d stalls, %0d node evaluations, %0d chain waits)",
+               where, snapshot_value[0] - baseline_value[0], snapshot_value[1] - baseline_value[1],
+               snapshot_value[2] - baseline_value[2],
                snapshot_value[3] - baseline_value[3], snapshot_value[4] - baseline_value[4],
                snapshot_value[5] - baseline_value[5], snapshot_value[6] - baseline_value[6]);
     end

@@ -63,8 +63,14 @@
                        snapshot_value[index], bench_total(index) - since[index]));
       end
     end
-    $display("bench: %s: counters restarted from the AXI reset (%0d accepted, %0d records)", where,
-             snapshot_value[0], snapshot_value[3]);
+
+    // Check that the idle block has finished every primitive counted since the restart, and no other
+    if (snapshot_value[1] != snapshot_value[0]) begin
+      fail($sformatf("%s: PRIMS_FINISHED is %0d and PRIMS_ACCEPTED %0d once idle after the AXI reset", where,
+                     snapshot_value[1], snapshot_value[0]));
+    end
+    $display("bench: %s: counters restarted from the AXI reset (%0d accepted, %0d finished, %0d records)", where,
+             snapshot_value[0], snapshot_value[1], snapshot_value[3]);
   endtask
 
   task automatic mark_totals(output int unsigned totals [COUNTERS]);
@@ -186,9 +192,10 @@
     finish();
   endtask
 
-  // Number of records the block takes with out_ready low: the intake and setup store, the fetch, next,
-  // walk and corner registers, 256 reorder credits and the four records in the drain's output and skid
-  localparam int STALLED_CAPACITY = 256 + 4 + 256 + 4;
+  // Number of records the block takes with out_ready low: the intake and setup store, the fetch register,
+  // the three-entry next-primitive queue, the walk and corner registers, 256 reorder credits and the four
+  // records in the drain's output and skid
+  localparam int STALLED_CAPACITY = 256 + 1 + 3 + 2 + 256 + 4;
 
   // Credit return after the first record transfer out of a stopped block, until the issue and the fetch
   localparam int CREDIT_TO_FETCH = 8;
@@ -279,7 +286,7 @@
   endtask
 
   // Sustained traffic with single cycles of out_ready low
-  task automatic test_stalls();
+  task automatic test_stalls(input bit last = 1'b1);
     load_case("workload");
     start_up();
     out_mode = 2;
@@ -313,7 +320,12 @@
       check_counters($sformatf("heavy core reset %0d", round));
     end
     check_full_store(4);
-    finish();
+    if (last) begin
+      finish();
+    end else begin
+      quiesce();
+      check_counters("end of the first case");
+    end
   endtask
 
   // Records per 1000 cycles once skip more records are out, until the intake holds tail primitives
@@ -369,7 +381,7 @@
   endtask
 
   // Core reset alone from a random start and in mid-traffic, with AXI traffic running and the scissor kept
-  task automatic test_core_reset();
+  task automatic test_core_reset(input bit last = 1'b1);
     int unsigned accepted;
     load_case("random");
     start_up(START_CORE_FIRST);
@@ -418,11 +430,16 @@
       check_counters($sformatf("core reset %0d", round));
     end
     stop_background();
-    finish();
+    if (last) begin
+      finish();
+    end else begin
+      quiesce();
+      check_counters("end of the first case");
+    end
   endtask
 
   // AXI reset alone from a random start and with core traffic running
-  task automatic test_axi_reset();
+  task automatic test_axi_reset(input bit last = 1'b1);
     int unsigned since [COUNTERS];
     load_case("scissor");
     start_up(START_AXI_FIRST);
@@ -465,7 +482,12 @@
     // Primitives after the reset alone are clamped to the full screen
     feed_case(140, 20);
     wait_feed();
-    finish();
+    if (last) begin
+      finish();
+    end else begin
+      quiesce();
+      check_counters("end of the first case");
+    end
   endtask
 
   // Both resets together in mid-traffic
@@ -915,19 +937,294 @@
     finish();
   endtask
 
+  // Case primitives with the given number of records under every scissor the scoreboard allows
+  task automatic find_prims(input int tiles, input bit one_row, ref int found [$]);
+    bit usable;
+    found.delete();
+    for (int prim = 0; prim < case_prim_count; prim++) begin
+      usable = !one_row || case_prims[prim][302:299] == case_prims[prim][314:311];
+      for (int slot = 0; slot < case_slot_count; slot++) begin
+        if (expect_slots[slot] && record_count(prim, slot) != tiles) begin
+          usable = 1'b0;
+        end
+      end
+      if (usable) begin
+        found.push_back(prim);
+      end
+    end
+    if (found.size() == 0) begin
+      fail($sformatf("no primitive of %0d macro-tiles%s in the case", tiles, one_row ? " in one row" : ""));
+    end
+  endtask
+
+  // Start a case from power-up, or reset both domains when it follows another case in the same run
+  task automatic start_case(input bit first);
+    int unsigned since [COUNTERS];
+    if (first) begin
+      start_up();
+    end else begin
+      quiesce();
+      $display("bench: both resets before the next case");
+      mark_totals(since);
+      both_resets();
+      expect_slots = slot_of(SCISSOR_RESET, SCISSOR_RESET);
+      quiesce();
+      check_counters_bounded(since, "both resets before the next case");
+      check_counters("baseline");
+    end
+  endtask
+
+  // Take snapshots until PRIMS_FINISHED equals PRIMS_ACCEPTED, a few at most
+  localparam int FINISH_SNAPSHOTS = 4;
+
+  task automatic wait_prims_finished(input string where);
+    logic [31:0] accepted;
+    logic [31:0] finished;
+    for (int round = 1; round <= FINISH_SNAPSHOTS; round++) begin
+      axi_lock();
+      axi_write(ADDR_CONTROL, 32'h1, 4'hF, OKAY);
+      axi_read(ADDR_COUNTERS, accepted, OKAY);
+      axi_read(ADDR_COUNTERS + 8'h4, finished, OKAY);
+      axi_unlock();
+      $display("bench: %s: snapshot %0d, PRIMS_ACCEPTED %0d, PRIMS_FINISHED %0d", where, round, accepted, finished);
+      if (finished == accepted) begin
+        return;
+      end
+      wait_cycles(32);
+    end
+    fail($sformatf("%s: PRIMS_FINISHED %0d still differs from PRIMS_ACCEPTED %0d after %0d snapshots", where,
+                   finished, accepted, FINISH_SNAPSHOTS));
+  endtask
+
+  // Two-tile primitives held with out_ready low: 260 jobs behind the reorder credits and the drain, so that 130
+  // primitives finish and 170 wait in the intake, the setup store and the dispatcher
+  localparam int HELD_PRIMS = 300;
+  localparam int HELD_JOBS = 256 + 4;
+  localparam int HELD_RESET_CYCLE = 700;
+
+  task automatic hold_two_tile_prims(input bit first);
+    int two_tile [$];
+    int unsigned accepted_before;
+    int first_cycle;
+    load_case("random");
+    start_case(first);
+    find_prims(2, 1'b0, two_tile);
+
+    // Offer the primitives back to back with out_ready low
+    out_mode = 4;
+    feed_idle_percent = 0;
+    accepted_before = total_accepted;
+    for (int index = 0; index < HELD_PRIMS; index++) begin
+      feed.push_back(two_tile[index % two_tile.size()]);
+    end
+    while (total_accepted == accepted_before) begin
+      @(posedge clk);
+      #(drive_ns);
+    end
+    first_cycle = last_accept_cycle;
+    $display("bench: %0d two-tile primitives offered with out_ready low, the first taken in cycle %0d", HELD_PRIMS,
+             first_cycle);
+    wait_feed();
+    $display("bench: last primitive taken in cycle %0d", last_accept_cycle);
+
+    // Check that the intake took one record every two cycles
+    if (last_accept_cycle - first_cycle != 2 * (HELD_PRIMS - 1)) begin
+      fail($sformatf("held: %0d primitives taken over %0d cycles, not one every two cycles", HELD_PRIMS,
+                     last_accept_cycle - first_cycle + 1));
+    end
+
+    // Read the counters once the dispatcher has stopped
+    wait_cycles(first_cycle + HELD_RESET_CYCLE - 100 - cycle);
+    take_snapshot();
+    $display("bench: held: PRIMS_ACCEPTED %0d, PRIMS_FINISHED %0d, JOBS_ISSUED %0d",
+             snapshot_value[0] - baseline_value[0], snapshot_value[1] - baseline_value[1],
+             snapshot_value[2] - baseline_value[2]);
+    if (snapshot_value[0] - baseline_value[0] != HELD_PRIMS || snapshot_value[2] - baseline_value[2] != HELD_JOBS) begin
+      fail($sformatf("held: %0d primitives accepted and %0d jobs issued, expected %0d and %0d",
+                     snapshot_value[0] - baseline_value[0], snapshot_value[2] - baseline_value[2], HELD_PRIMS,
+                     HELD_JOBS));
+    end
+
+    // Wait until about 700 cycles after the first record
+    wait_cycles(first_cycle + HELD_RESET_CYCLE - 1 - cycle);
+  endtask
+
+  // Counters after a core reset that discards primitives in every stage
+  task automatic test_counter_core_reset(input bit first = 1'b1);
+    int one_tile [$];
+    hold_two_tile_prims(first);
+
+    // Reset the core and wait for in_ready
+    $display("bench: core reset with %0d primitives on the scoreboard", board_prim.size());
+    core_reset(core_reset_length);
+    while (!in_ready) begin
+      @(posedge clk);
+      #(drive_ns);
+    end
+
+    // Drain twenty one-tile primitives, then wait for the counters to agree
+    find_prims(1, 1'b0, one_tile);
+    out_mode = 0;
+    for (int index = 0; index < 20; index++) begin
+      feed.push_back(one_tile[index]);
+    end
+    wait_feed();
+    quiesce();
+    wait_prims_finished("after the core reset");
+    finish();
+  endtask
+
+  // Counters after an AXI reset while primitives wait in every stage of the core
+  task automatic test_counter_axi_reset(input bit first = 1'b1);
+    int unsigned since [COUNTERS];
+    int two_tile [$];
+    hold_two_tile_prims(first);
+
+    // Reset the AXI domain alone
+    $display("bench: AXI reset with %0d primitives on the scoreboard", board_prim.size());
+    mark_totals(since);
+    axi_reset(AXI_RESET_CYCLES);
+    expect_slots = slot_of(SCISSOR_RESET, SCISSOR_RESET);
+
+    // Drain the core with no record offered, then wait for the counters to agree
+    out_mode = 0;
+    quiesce();
+    wait_prims_finished("after the AXI reset");
+    check_counters_bounded(since, "AXI reset with primitives held");
+
+    // Hold two-tile and empty primitives in turn, so that an empty primitive is dropped in the cycle
+    // of another's last job while finish events are still being skipped
+    find_prims(2, 1'b0, two_tile);
+    out_mode = 4;
+    feed_idle_percent = 0;
+    for (int index = 0; index < HELD_PRIMS; index++) begin
+      feed.push_back(index % 2 == 0 ? two_tile[index % two_tile.size()] : EMPTY_PRIM);
+    end
+    wait_feed();
+    wait_cycles(200);
+    $display("bench: AXI reset with %0d two-tile and empty primitives on the scoreboard", board_prim.size());
+    mark_totals(since);
+    axi_reset(AXI_RESET_CYCLES);
+    out_mode = 0;
+    quiesce();
+    wait_prims_finished("after the AXI reset with empty primitives");
+    check_counters_bounded(since, "AXI reset with two-tile and empty primitives held");
+    finish();
+  endtask
+
+  // Records sent over a window with the setup store full, for mixes of empty and one-row primitives
+  localparam int MIX_WINDOW = 6000;
+  localparam int MIX_MIN_RECORDS = 5940;
+  localparam int MIX_FEED = 8;
+
+  // Records of a mix to take before the store and the dispatcher hold that mix alone: the intake and the
+  // store, the fetch register, the next-primitive queue, the walk and corner registers, and a margin of four
+  localparam int MIX_SWITCH_RECORDS = 256 + 1 + 3 + 2 + 4;
+
+  // Keep the intake queue filled with the mix, E for an empty primitive and a digit for that many macro-tiles
+  task automatic offer_mix(input string mix, inout int position, ref int three_tile [$], ref int four_tile [$]);
+    while (feed.size() < MIX_FEED) begin
+      case (mix[position % mix.len()])
+        "E": feed.push_back(EMPTY_PRIM);
+        "3": feed.push_back(three_tile[position % three_tile.size()]);
+        default: feed.push_back(four_tile[position % four_tile.size()]);
+      endcase
+      position = position + 1;
+    end
+  endtask
+
+  task automatic test_empty_mixes(input bit first = 1'b1);
+    string mixes [6] = '{"E333", "E3333", "E33333", "E3333333", "EE333333", "E333E44"};
+    int    three_tile [$];
+    int    four_tile [$];
+    int    position;
+    int    switch_accepted;
+    int    start_records;
+    int    records;
+    int    waited;
+    bit    store_full;
+    string label;
+    load_case("workload");
+    start_case(first);
+    find_prims(3, 1'b1, three_tile);
+    find_prims(4, 1'b1, four_tile);
+    $display("bench: %0d three-tile and %0d four-tile primitives in one row", three_tile.size(), four_tile.size());
+    out_mode = 0;
+    feed_idle_percent = 0;
+    for (int mix = 0; mix < 6; mix++) begin
+
+      // Name the mix for the log
+      label = "";
+      for (int index = 0; index < mixes[mix].len(); index++) begin
+        if (index > 0) begin
+          label = {label, " "};
+        end
+        label = {label, mixes[mix].substr(index, index)};
+      end
+
+      // Switch the intake to the mix and wait until the store is full of its records alone
+      switch_accepted = total_accepted + feed.size();
+      position = 0;
+      store_full = 1'b0;
+      waited = 0;
+      while (!store_full) begin
+        offer_mix(mixes[mix], position, three_tile, four_tile);
+        @(posedge clk);
+        #(drive_ns);
+        store_full = !in_ready && last_accept_cycle != cycle && total_accepted >= switch_accepted + MIX_SWITCH_RECORDS;
+        waited = waited + 1;
+        if (waited > 20000) begin
+          fail($sformatf("mix %s: the setup store did not fill", label));
+          break;
+        end
+      end
+      $display("bench: mix %s: setup store full in cycle %0d", label, cycle + 1);
+
+      // Count the records sent over the window
+      start_records = total_records;
+      repeat (MIX_WINDOW) begin
+        offer_mix(mixes[mix], position, three_tile, four_tile);
+        @(posedge clk);
+        #(drive_ns);
+      end
+      records = total_records - start_records;
+      $display("bench: mix %s: %0d records in %0d cycles", label, records, MIX_WINDOW);
+      if (records < MIX_MIN_RECORDS) begin
+        fail($sformatf("mix %s: %0d records in %0d cycles with the setup store full, below %0d", label, records,
+                       MIX_WINDOW, MIX_MIN_RECORDS));
+      end
+    end
+    wait_feed();
+    quiesce();
+    check_counters("empty mixes");
+    finish();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "directed": test_directed();
       "random": test_random(300 * $urandom_range(2));
-      "stalls": test_stalls();
+      "stalls": begin
+        test_stalls(1'b0);
+        test_empty_mixes(1'b0);
+      end
       "workload": test_workload();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
+      "core_reset": begin
+        test_core_reset(1'b0);
+        test_counter_core_reset(1'b0);
+      end
+      "axi_reset": begin
+        test_axi_reset(1'b0);
+        test_counter_axi_reset(1'b0);
+      end
       "both_reset": test_both_reset();
       "reset_sweep": test_reset_sweep();
       "reset_hold": test_reset_hold();
       "scissor_draws": test_scissor_draws();
       "edges": test_edges();
+      "counter_core_reset": test_counter_core_reset();
+      "counter_axi_reset": test_counter_axi_reset();
+      "empty_mixes": test_empty_mixes();
       default: begin
         $display("BENCH ERROR: unknown test %s", name);
         $display("BENCH FAIL");

@@ -265,6 +265,7 @@ module tiler #(
   tiler_counters u_counters (
     .clk(clk),
     .clear(axi_reset),
+    .core_reset(core_reset),
     .scan_en(scan_en),
     .snapshot(snapshot_request & axi_edge),
     .prim_accepted(prim_accepted),

@@ -3,6 +3,7 @@
 module tiler_counters (
   input  logic             clk,
   input  logic             clear,
+  input  logic             core_reset,
   input  logic             scan_en,
   input  logic             snapshot,
 
@@ -25,25 +26,87 @@ module tiler_counters (
   // prim_accepted, missed setup into the counters on every routed top.
   (* keep *) logic [2:0][31:0] count_plus_one;
   (* keep *) logic [31:0]      count_plus_two;
-  (* keep *) logic [31:0]      count_plus_three;
+  logic [31:0]      finished_base;
+  logic [31:0]      finished_plus_one;
+  logic [31:0]      finished_plus_two;
+  logic [8:0]       in_flight;
+  logic [8:0]       in_flight_next;
+  logic [8:0]       skip;
+  logic [8:0]       skip_next;
+  logic             skip_zero;
+  logic             skip_one;
   logic             snapshot_clk;
+
+  // Track the primitives accepted and not yet finished
+  // A core reset discards every one of them, and the AXI reset leaves them running.
+  always_comb begin
+    case ({prim_accepted, prims_finished})
+      3'b0_01: in_flight_next = in_flight - 9'd1;
+      3'b0_10,
+      3'b0_11: in_flight_next = in_flight - 9'd2;
+      3'b1_00: in_flight_next = in_flight + 9'd1;
+      3'b1_10,
+      3'b1_11: in_flight_next = in_flight - 9'd1;
+      default: in_flight_next = in_flight;
+    endcase
+  end
+
+  // Skip the finish events of primitives accepted before counting restarted
+  always_comb begin
+    if (clear) begin
+      skip_next = in_flight_next;
+    end
+    else if (skip_zero) begin
+      skip_next = skip;
+    end
+    else if (skip_one) begin
+      skip_next = (prims_finished == 2'd0) ? skip : 9'd0;
+    end
+    else begin
+      case (prims_finished)
+        2'd0: skip_next = skip;
+        2'd1: skip_next = skip - 9'd1;
+        default: skip_next = skip - 9'd2;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      in_flight <= 9'd0;
+      skip <= 9'd0;
+      skip_zero <= 1'b1;
+      skip_one <= 1'b0;
+    end
+    else begin
+      in_flight <= in_flight_next;
+      skip <= skip_next;
+      skip_zero <= (skip_next == 9'd0);
+      skip_one <= (skip_next == 9'd1);
+    end
+  end
 
   // Select the sums of the late events
   // The intake and dispatcher events settle late in the cycle, so the sum for
   // every event value is formed from the count alone and the event only
-  // selects one of them.
+  // selects one of them. A core reset counts every discarded primitive as
+  // finished, so PRIMS_FINISHED takes the value of PRIMS_ACCEPTED.
   always_comb begin
     for (int index = 0; index < 3; index++) begin
       count_plus_one[index] = count[index] + 32'd1;
     end
     count_plus_two = count[1] + 32'd2;
-    count_plus_three = count[1] + 32'd3;
+    finished_base = core_reset ? count[0] : count[1];
+    finished_plus_one = core_reset ? count[0] : (skip_zero ? count_plus_one[1] : count[1]);
+    finished_plus_two = core_reset ? count[0]
+                      : skip_zero ? count_plus_two
+                      : skip_one ? count_plus_one[1]
+                      : count[1];
     count_next[0] = prim_accepted ? count_plus_one[0] : count[0];
     case (prims_finished)
-      2'd0: count_next[1] = count[1];
-      2'd1: count_next[1] = count_plus_one[1];
-      2'd2: count_next[1] = count_plus_two;
-      default: count_next[1] = count_plus_three;
+      2'd0: count_next[1] = finished_base;
+      2'd1: count_next[1] = finished_plus_one;
+      default: count_next[1] = finished_plus_two;
     endcase
     count_next[2] = job_issued ? count_plus_one[2] : count[2];
   end
@@ -69,6 +132,15 @@ module tiler_counters (
       else begin
         count[index] <= count_next[index];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~core_reset) begin
+      a_in_flight_low: assert (!(in_flight == 9'd0 && prims_finished != 2'd0 && !prim_accepted))
+        else $error("tiler_counters: a primitive finished that was never accepted");
+      a_in_flight_high: assert (!(in_flight == 9'd511 && prim_accepted && prims_finished == 2'd0))
+        else $error("tiler_counters: primitives in flight above 511");
     end
   end
 

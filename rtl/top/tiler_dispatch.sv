@@ -45,8 +45,16 @@ module tiler_dispatch #(
   logic [3:0]  clamp_first_column;
   logic [3:0]  clamp_first_row;
   logic        clamp_load;
-  logic        clamp_clk;
+  logic [2:0]  clamp_clk;
+
+  // Next-primitive queue
+  logic [1:0]  next_count;
+  logic [1:0]  next_count_next;
   logic        next_valid;
+  logic        next_full;
+  logic [2:0]  next_write;
+  logic [2:0]  next_read;
+  logic [2:0][63:0] entry_head;
   logic [11:0] next_x_min;
   logic [11:0] next_x_max;
   logic [11:0] next_y_min;
@@ -140,28 +148,64 @@ module tiler_dispatch #(
   assign clamp_first_column = (record_x_min[11:8] > scissor_x_min[11:8]) ? record_x_min[11:8] : scissor_x_min[11:8];
   assign clamp_first_row = (record_y_min[11:8] > scissor_y_min[11:8]) ? record_y_min[11:8] : scissor_y_min[11:8];
 
-  // Take a record when the next-primitive register is free, and drop it when its box is empty
+  // Take a record when the next-primitive queue has room, and drop it when its box is empty
+  // Three entries cover the read slots that bring no job, such as two empty
+  // primitives in a row behind primitives of three macro-tiles.
   assign walk_free = ~walk_valid | ~stall;
   assign walk_load = next_valid & walk_free & (~walk_valid | walk_last);
-  assign fetch_taken = fetch_valid & (~next_valid | walk_load);
+  assign fetch_taken = fetch_valid & (~next_full | walk_load);
   assign clamp_load = fetch_taken & ~clamp_empty;
+
+  // Count the queued primitives and rotate its write and read pointers
+  always_comb begin
+    case ({clamp_load, walk_load})
+      2'b10: next_count_next = next_count + 2'd1;
+      2'b01: next_count_next = next_count - 2'd1;
+      default: next_count_next = next_count;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      next_count <= 2'd0;
       next_valid <= 1'b0;
+      next_full <= 1'b0;
+      next_write <= 3'b001;
+      next_read <= 3'b001;
     end
     else begin
-      next_valid <= clamp_load | (next_valid & ~walk_load);
+      next_count <= next_count_next;
+      next_valid <= (next_count_next != 2'd0);
+      next_full <= (next_count_next == 2'd3);
+      if (clamp_load) begin
+        next_write <= {next_write[1:0], next_write[2]};
+      end
+      if (walk_load) begin
+        next_read <= {next_read[1:0], next_read[2]};
+      end
     end
   end
 
-  // Clock the next-primitive and corner registers only when they load
-  tiler_clock_gate u_clamp_gate (
-    .clk(clk),
-    .enable(clamp_load),
-    .test_enable(scan_en),
-    .gated_clk(clamp_clk)
-  );
+  // Clock each queue entry and the corner registers only when they load
+  for (genvar entry = 0; entry < 3; entry++) begin : g_clamp_gate
+    tiler_clock_gate u_clamp_gate (
+      .clk(clk),
+      .enable(clamp_load & next_write[entry]),
+      .test_enable(scan_en),
+      .gated_clk(clamp_clk[entry])
+    );
+
+    logic [63:0] box;
+
+    always_ff @(posedge clamp_clk[entry]) begin
+      box <= {record_prim, clamp_y_max, clamp_y_min, clamp_x_max, clamp_x_min};
+    end
+
+    assign entry_head[entry] = box & {64{next_read[entry]}};
+  end
+
+  // Read the queue head
+  assign {next_prim, next_y_max, next_y_min, next_x_max, next_x_min} = entry_head[0] | entry_head[1] | entry_head[2];
 
   tiler_clock_gate u_corner_gate (
     .clk(clk),
@@ -169,14 +213,6 @@ module tiler_dispatch #(
     .test_enable(scan_en),
     .gated_clk(corner_clk)
   );
-
-  always_ff @(posedge clamp_clk) begin
-    next_x_min <= clamp_x_min;
-    next_x_max <= clamp_x_max;
-    next_y_min <= clamp_y_min;
-    next_y_max <= clamp_y_max;
-    next_prim <= record_prim;
-  end
 
   // Walk the macro-tiles, x inner and y outer
   assign walk_last = row_end & row_last;
@@ -248,6 +284,7 @@ module tiler_dispatch #(
       .top_left(record_top_left[index]),
       .first_column(clamp_first_column),
       .first_row(clamp_first_row),
+      .next_read(next_read),
       .walk_load(walk_load),
       .walk_step(walk_step),
       .row_end(row_end),

@@ -2,7 +2,7 @@
 
 module tiler_dispatch_edge (
   input  logic               clk,
-  input  logic               clamp_clk,
+  input  logic [2:0]         clamp_clk,
   input  logic               corner_clk,
 
   input  logic signed [21:0] record_a,
@@ -12,6 +12,7 @@ module tiler_dispatch_edge (
   input  logic [3:0]         first_column,
   input  logic [3:0]         first_row,
 
+  input  logic [2:0]         next_read,
   input  logic               walk_load,
   input  logic               walk_step,
   input  logic               row_end,
@@ -23,6 +24,7 @@ module tiler_dispatch_edge (
   output logic               least_positive_negative
 );
 
+  logic [2:0][143:0]  entry_head;
   logic signed [21:0] next_a;
   logic signed [21:0] next_b;
   logic signed [29:0] next_c_high;
@@ -72,14 +74,20 @@ module tiler_dispatch_edge (
   assign product_a = record_a * signed'({1'b0, first_column});
   assign product_b = record_b * signed'({1'b0, first_row});
 
-  always_ff @(posedge clamp_clk) begin
-    next_a <= record_a;
-    next_b <= record_b;
-    next_c_high <= {record_c[44], record_c[44:16]} - {29'd0, bias_borrow};
-    next_c_low <= biased_low;
-    next_product_a <= product_a;
-    next_product_b <= product_b;
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    logic [143:0] terms;
+
+    always_ff @(posedge clamp_clk[entry]) begin
+      terms <= {record_a, record_b, {record_c[44], record_c[44:16]} - {29'd0, bias_borrow}, biased_low,
+                product_a, product_b};
+    end
+
+    assign entry_head[entry] = terms & {144{next_read[entry]}};
   end
+
+  // Read the queue head
+  assign {next_a, next_b, next_c_high, next_c_low, next_product_a, next_product_b}
+    = entry_head[0] | entry_head[1] | entry_head[2];
 
   // Edge value at the first macro-tile origin
   // Reduce the three terms to two with one carry-save level before the carry-propagate add
