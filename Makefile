@@ -32,14 +32,18 @@ tile-clean:
 
 FORCE:
 
-# Tile models against the routed tile timed flat between abutting tiles, at SS and FF
+# Tile models against the routed tile timed flat between abutting tiles, pin by pin at SS, TT and FF
+# TILE_FLAT_OUT moves the logs and figures out of build/tile_flat_timing.
 .PHONY: tile-flat-timing tile-flat-timing-bad
+tile-flat-timing tile-flat-timing-bad: TILE_FLAT_OUT ?= $(PROJECT_ROOT)/build/tile_flat_timing
 tile-flat-timing:
-	scripts/tile_flat_timing.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE) --views $(TILE_VIEWS)
+	scripts/tile_flat_timing.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE) --views $(TILE_VIEWS) \
+	  --out $(TILE_FLAT_OUT)/intact
 
 # Show the comparison rejecting the slow model timed at the fast corner
 tile-flat-timing-bad:
-	scripts/tile_flat_timing.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE) --views $(TILE_VIEWS) --bad
+	scripts/tile_flat_timing.sh --tile $(TILE_RESULTS)/$(TILE_VIEW_SOURCE) --views $(TILE_VIEWS) \
+	  --out $(TILE_FLAT_OUT)/slow_model_at_FF --bad
 
 # Four-state reset check of the top RTL
 .PHONY: four-state four-state-bad

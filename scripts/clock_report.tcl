@@ -81,13 +81,21 @@ if { $block eq "NULL" } {
 }
 
 # Read the constraints with the tree built
-# The tile is read without its port drivers, as its views are, so that its latencies start at
-# the clock pin and not behind the neighbour's buffer that the SDC puts on every input.
-if { $level eq "tile" } {
-  set ::env(LANE_TILE_VIEWS) 1
-}
+# The tile's port drivers are set aside, since STA puts a driving cell's delay on the clock
+# pin's own net. The budgeted clock driver is applied after the latencies have been timed.
 set ::clock_tree_built 1
+set budget_drivers {}
+if { $level eq "tile" } {
+  rename ::set_driving_cell ::budget_set_driving_cell
+  proc ::set_driving_cell { args } {
+    lappend ::budget_drivers $args
+  }
+}
 read_sdc $sdc_file
+if { $level eq "tile" } {
+  rename ::set_driving_cell {}
+  rename ::budget_set_driving_cell ::set_driving_cell
+}
 if { $spef_file ne "" } {
   read_spef $spef_file
   set parasitics "SPEF $spef_file"
@@ -136,14 +144,73 @@ say "constraints $sdc_file, parasitics from the $parasitics"
 # Each latency lies midway between the early and late arrival of the active edge. Macros are
 # no sinks of the tree and are left out.
 source /opt/signoff/sdc.tcl
+proc register_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set found [get_full_name [$pin instance]] \
+        [list $clock [expr { [lindex [dict values $corners] 0] * 1e12 }]]
+    }
+  }
+  return $found
+}
+
+if { $level eq "tile" } {
+  # Time the registers at a set of transitions at the clock pin, from the pin
+  set steps {0 10 20 40 80 160}
+  set by_step {}
+  foreach step $steps {
+    set_input_transition $step [get_ports clk]
+    dict set by_step $step [register_latencies]
+  }
+
+  # Find the transition that the budgeted driver gives the clock pin
+  set driven 0
+  foreach driver $budget_drivers {
+    if { "clk" in [lmap port [lindex $driver end] { get_full_name $port }] } {
+      set_driving_cell {*}$driver
+      incr driven
+    }
+  }
+  if { $driven == 0 } {
+    error "the constraints set no driving cell on the clk pin"
+  }
+  set pin_transition [get_property [get_ports clk] slew_max_rise]
+  say [format "clk pin transition behind the budgeted driver %.1f ps" $pin_transition]
+
+  # Fail a transition beyond the timed range, and take the registers at its end
+  set in_range [expr { $pin_transition <= [lindex $steps end] }]
+  judge "clk pin transition, within the timed range (ps)" [format %.1f $pin_transition] \
+    "<= [lindex $steps end]" $in_range
+  if { !$in_range } {
+    set pin_transition [lindex $steps end]
+  }
+
+  # Take each register between the two nearest transitions
+  set upper 1
+  while { [lindex $steps $upper] < $pin_transition } {
+    incr upper
+  }
+  set low_step [lindex $steps [expr { $upper - 1 }]]
+  set high_step [lindex $steps $upper]
+  set weight [expr { ($pin_transition - $low_step) / double($high_step - $low_step) }]
+  set measured {}
+  dict for {name entry} [dict get $by_step $low_step] {
+    lassign $entry clock low
+    set high [lindex [dict get $by_step $high_step $name] 1]
+    dict set measured $name [list $clock [expr { $low + $weight * ($high - $low) }]]
+  }
+  set ideal_max [tcl::mathfunc::max {*}[lmap entry [dict values [dict get $by_step 0]] { lindex $entry 1 }]]
+  say [format "latest register %.1f ps from an ideal edge at the pin" $ideal_max]
+} else {
+  set measured [register_latencies]
+}
 set latency {}
 set register_clock {}
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  dict for {pin corners} $pins {
-    set name [get_full_name [$pin instance]]
-    dict set latency $name [expr { [lindex [dict values $corners] 0] * 1e12 }]
-    dict set register_clock $name $clock
-  }
+dict for {name entry} $measured {
+  lassign $entry clock time
+  dict set latency $name $time
+  dict set register_clock $name $clock
 }
 if { [dict size $latency] == 0 } {
   error "no register clock pin has a propagated clock arrival"
@@ -221,6 +288,7 @@ if { $level eq "tile" } {
 
   # Measure each tile clock pin
   set tile_pins {}
+  set tile_pin_transitions {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ne "lane_tile" } {
       continue
@@ -234,8 +302,13 @@ if { $level eq "tile" } {
       error "[$inst getName]/clk has no arrival of clk"
     }
     dict set tile_pins [$inst getName] [expr { [lindex [dict values [dict get $arrivals clk]] 0] * 1e12 }]
+    lappend tile_pin_transitions [get_property $pin slew_max_rise]
   }
   set tile_count [dict size $tile_pins]
+  if { $tile_count > 0 } {
+    say [format "tile clock pin transitions %.1f to %.1f ps; the tile's register latencies are taken at its own budgeted driver's transition" \
+      [tcl::mathfunc::min {*}$tile_pin_transitions] [tcl::mathfunc::max {*}$tile_pin_transitions]]
+  }
   judge "lane tile instances" $tile_count "16" [expr { $tile_count == 16 }]
   if { $tile_count == 0 } {
     error "no lane_tile instance in $odb_file"

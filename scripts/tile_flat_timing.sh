@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 usage() {
   echo "usage: scripts/tile_flat_timing.sh --tile RESULT [--views DIR] [--out DIR] [--bad]"
   echo "  --tile names the routed tile's netlist and parasitics without .v and .spef"
+  echo "  --out names the output folder, build/tile_flat_timing/intact (or slow_model_at_FF) by default"
   echo "  --bad times the slow model at FF against the flat figures of FF"
   echo "  exit 0 pass, 1 a model misses flat timing, 2 the run could not be made"
 }
@@ -44,7 +45,8 @@ give_up() {
   exit 2
 }
 
-for file in "$tile.v" "$tile.spef" "$views/lane_tile_slow.lib" "$views/lane_tile_fast.lib"; do
+for file in "$tile.v" "$tile.spef" "$views/lane_tile_slow.lib" "$views/lane_tile_typical.lib" \
+  "$views/lane_tile_fast.lib"; do
   [ -r "$file" ] || give_up "$file not found"
 done
 mkdir -p "$out"
@@ -68,8 +70,8 @@ session() {
 # Judge one model session by its own verdict
 verdict() {
   local log=$1
-  sed -n '/^Tile  *Group  *Flat su/,$p' "$log"
-  if grep -q "^Flat timing: PASS" "$log"; then
+  sed -n '/^Tile  *Group  *Pins  *Compared/,$p' "$log"
+  if grep -q "^Flat timing: PASS at" "$log"; then
     return 0
   elif grep -q "^Flat timing: FAIL" "$log"; then
     return 1
@@ -78,15 +80,24 @@ verdict() {
   give_up "$log ended without a verdict"
 }
 
-corners="SS FF"
+corners="SS TT FF"
 [ "$bad" -eq 1 ] && corners=FF
 failed=""
 for corner in $corners; do
   session "$corner" flat "" || { tail -n 20 "$out/${corner}_flat.log"; give_up "the flat session at $corner failed"; }
-  model=$views/lane_tile_$([ "$corner" = SS ] && echo slow || echo fast).lib
+  case $corner in
+    SS) model=$views/lane_tile_slow.lib ;;
+    TT) model=$views/lane_tile_typical.lib ;;
+    FF) model=$views/lane_tile_fast.lib ;;
+  esac
   [ "$bad" -eq 1 ] && model=$views/lane_tile_slow.lib
   session "$corner" model "$model"
   verdict "$out/${corner}_model.log" || failed="$failed $corner"
+done
+
+# Repeat the figures of each corner
+for corner in $corners; do
+  grep -E "^Flat timing: ($corner, |(PASS|FAIL) at $corner)" "$out/${corner}_model.log" | sed "s/ ([0-9]* s)\$//"
 done
 
 if [ -n "$failed" ]; then

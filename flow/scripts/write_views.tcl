@@ -11,8 +11,7 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 # Read the constraints with their port delays and drivers set aside, and the parasitics
 # The margins and early delays below are measured from the block's own registers, and the
 # committed port delays would start the paths from the constraints' reference register. A
-# driving cell would hide the input transitions set below.
-set ::env(LANE_TILE_VIEWS) 1
+# driving cell would hide the input transitions set below, so the drivers are only recorded.
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 set routed [file exists $spef]
 set ::clock_tree_built $routed
@@ -20,6 +19,10 @@ set port_commands {set_input_delay set_output_delay set_driving_cell}
 foreach command $port_commands {
   rename ::$command ::views_$command
   proc ::$command { args } {}
+}
+set budget_drivers {}
+proc ::set_driving_cell { args } {
+  lappend ::budget_drivers $args
 }
 read_sdc $::env(CONSTRAINTS_SDC)
 foreach command $port_commands {
@@ -146,6 +149,26 @@ proc clock_shifts {} {
 source /opt/signoff/sdc.tcl
 set derated_shifts [clock_shifts]
 
+# Time every register at a set of transitions at the clock pin, for the latencies written last
+proc register_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set found [get_full_name $pin] [lindex [dict values $corners] 0]
+    }
+  }
+  return $found
+}
+set latency_steps {0 10 20 40 80 160}
+set latencies_by_step {}
+if { $routed } {
+  foreach step $latency_steps {
+    set_input_transition $step $clock_ports
+    dict set latencies_by_step $step [register_latencies]
+  }
+  set_input_transition 0 $clock_ports
+}
+
 # Measure how each input's margins move with its own transition
 # The margins above are timed with an ideal edge at the input, where the top drives it from a
 # port buffer of the next tile or from its own logic. The change of the input's worst slack at
@@ -246,38 +269,6 @@ set_drive 0 [all_inputs]
 set_load 0 [all_outputs]
 read_parasitics
 set_clock_latency -source 0 [all_clocks]
-
-# Write the mean clock latency of the registers, which the top's tree is matched to
-source /opt/signoff/sdc.tcl
-set values {}
-dict for {clock pins} [::clock_arrival::latencies] {
-  dict for {pin corners} $pins {
-    lappend values [lindex [dict values $corners] 0]
-  }
-}
-# An unbuilt tree is ideal and has no latency.
-set insertion 0.0
-if { $routed } {
-  if { [llength $values] == 0 } {
-    error "no register clock latencies found"
-  }
-  set insertion [expr { [::tcl::mathop::+ {*}$values] / [llength $values] * 1e12 }]
-}
-set channel [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
-puts $channel [format "%.1f" $insertion]
-close $channel
-puts [format "Views: mean register clock latency %.1f ps at the %s corner" $insertion $corner]
-
-# Write the earliest and latest register latency, which the top's clock report adds to the pins
-set earliest 0.0
-set latest 0.0
-if { $routed } {
-  set earliest [expr { [tcl::mathfunc::min {*}$values] * 1e12 }]
-  set latest [expr { [tcl::mathfunc::max {*}$values] * 1e12 }]
-}
-set channel [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.insertion_range w]
-puts $channel [format "%.1f %.1f" $earliest $latest]
-close $channel
 
 # Block every routing layer of the block over its whole area
 # The block owns its layers up to MAX_ROUTING_LAYER, so the abstract reserves them all, and the
@@ -551,3 +542,66 @@ dict for {edge entries} $edges {
 }
 close $channel
 puts "Views: pin order in $pins_file"
+
+# Find the transition that the budgeted driver gives each clock pin
+# The latencies below are taken at that transition, measured from the pin, between the two
+# nearest transitions timed above. The driver is applied last, once the timing model is written,
+# since it can't be removed and STA puts its delay on the pin's own net.
+set values {}
+if { $routed } {
+  set clock_names [lmap port $clock_ports { get_full_name $port }]
+  foreach driver $budget_drivers {
+    foreach port [lindex $driver end] {
+      if { [get_full_name $port] in $clock_names } {
+        set_driving_cell {*}[lrange $driver 0 end-1] $port
+      }
+    }
+  }
+  set pin_transition 0.0
+  foreach port $clock_ports {
+    set pin_transition [expr { max($pin_transition, [get_property $port slew_max_rise]) }]
+  }
+  if { $pin_transition > [lindex $latency_steps end] } {
+    error "clock pin transition behind the budgeted driver out of range: $pin_transition ps"
+  }
+  puts [format "Views: clock pin transition %.1f ps behind the budgeted driver" $pin_transition]
+
+  # Take each register between the two nearest transitions
+  set upper 1
+  while { [lindex $latency_steps $upper] < $pin_transition } {
+    incr upper
+  }
+  set low_step [lindex $latency_steps [expr { $upper - 1 }]]
+  set high_step [lindex $latency_steps $upper]
+  set weight [expr { ($pin_transition - $low_step) / double($high_step - $low_step) }]
+  dict for {pin low} [dict get $latencies_by_step $low_step] {
+    set high [dict get $latencies_by_step $high_step $pin]
+    lappend values [expr { $low + $weight * ($high - $low) }]
+  }
+}
+
+# Write the mean clock latency of the registers, which the top's tree is matched to
+# An unbuilt tree is ideal and has no latency.
+set insertion 0.0
+if { $routed } {
+  if { [llength $values] == 0 } {
+    error "no register clock latencies found"
+  }
+  set insertion [expr { [::tcl::mathop::+ {*}$values] / [llength $values] * 1e12 }]
+}
+set channel [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
+puts $channel [format "%.1f" $insertion]
+close $channel
+puts [format "Views: mean register clock latency %.1f ps at the %s corner" $insertion $corner]
+
+# Write the earliest and latest register latency, which the top's clock report adds to the pins
+set earliest 0.0
+set latest 0.0
+if { $routed } {
+  set earliest [expr { [tcl::mathfunc::min {*}$values] * 1e12 }]
+  set latest [expr { [tcl::mathfunc::max {*}$values] * 1e12 }]
+}
+set channel [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.insertion_range w]
+puts $channel [format "%.1f %.1f" $earliest $latest]
+close $channel
+

@@ -465,32 +465,43 @@ tiler-abutting-nets-bad:
 	ABUT_ODB=$(TILER_RESULTS)/6_final.odb ABUT_SHIFT_TILE='g_row\[0\].g_col\[3\].u_lane_tile' \
 	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/abutting_nets.tcl
 
-# Flat timing across both levels against the top on the tile's models, at SS and FF
+# Flat timing across both levels against the top on the tile's models, pin by pin at SS, TT and FF
 # The sign-off folders hold each level's netlist and parasitics; another run's can be named.
 TOP_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/tiler
 TILE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/lane_tile
 FLAT_INPUTS = TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
   TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v
+flat-timing flat-timing-bad: FLAT_TIMING_OUT ?= $(PROJECT_ROOT)/build/flat_timing
 flat-timing:
-	mkdir -p $(PROJECT_ROOT)/build/flat_timing
-	failed=""; for corner in SS FF; do \
-	  FLAT_CORNER=$$corner FLAT_VIEW=flat $(FLAT_INPUTS) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
-	    TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
-	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/$${corner}_flat.log || exit 1; \
-	  FLAT_CORNER=$$corner FLAT_VIEW=model $(FLAT_INPUTS) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
-	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log; \
-	  if grep -q "^Flat timing: PASS" $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log; then :; \
-	  elif grep -q "^Flat timing: FAIL" $(PROJECT_ROOT)/build/flat_timing/$${corner}_model.log; then failed="$$failed $$corner"; \
-	  else echo "flat-timing: the model session at $$corner ended without a verdict"; exit 1; fi; \
+	@[ -r $(TOP_SIGNOFF)/layout/final.v ] || { echo "flat-timing: no routed top, $(TOP_SIGNOFF)/layout/final.v not found"; exit 1; }
+	mkdir -p $(FLAT_TIMING_OUT)
+	@failed=""; for pair in SS:slow TT:typical FF:fast; do \
+	  corner=$${pair%%:*}; view=$${pair#*:}; \
+	  echo "flat-timing: flat at $$corner, log in $(FLAT_TIMING_OUT)/$${corner}_flat.log"; \
+	  FLAT_CORNER=$$corner FLAT_VIEW=flat FLAT_OUT=$(FLAT_TIMING_OUT) $(FLAT_INPUTS) \
+	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
+	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_TIMING_OUT)/$${corner}_flat.log \
+	    || { tail -n 20 $(FLAT_TIMING_OUT)/$${corner}_flat.log; echo "flat-timing: the flat session at $$corner failed"; exit 1; }; \
+	  echo "flat-timing: model at $$corner, log in $(FLAT_TIMING_OUT)/$${corner}_model.log"; \
+	  FLAT_CORNER=$$corner FLAT_VIEW=model FLAT_OUT=$(FLAT_TIMING_OUT) $(FLAT_INPUTS) \
+	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef TILE_MODEL=$(TILE_VIEWS)/lane_tile_$$view.lib \
+	    sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_TIMING_OUT)/$${corner}_model.log; \
+	  grep -E "^Flat timing: ($$corner, |(PASS|FAIL)\b)" $(FLAT_TIMING_OUT)/$${corner}_model.log; \
+	  if grep -q "^Flat timing: PASS at $$corner" $(FLAT_TIMING_OUT)/$${corner}_model.log; then :; \
+	  elif grep -q "^Flat timing: FAIL" $(FLAT_TIMING_OUT)/$${corner}_model.log; then failed="$$failed $$corner"; \
+	  else tail -n 20 $(FLAT_TIMING_OUT)/$${corner}_model.log; \
+	    echo "flat-timing: the model session at $$corner ended without a verdict"; exit 1; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "flat-timing: the models miss flat timing at$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "flat-timing: FAIL, the models miss flat timing at$$failed"; exit 1; fi; \
+	echo "flat-timing: PASS at SS TT FF"
 
 # Show the comparison rejecting the slow model timed at the fast corner
 # The flat figures at FF from make flat-timing are the reference; the slow model stands in for
 # the fast one. scripts/expect_reject.sh passes it only on the comparison's own FAIL verdict.
 flat-timing-bad:
-	mkdir -p $(PROJECT_ROOT)/build/flat_timing/bad
-	cp $(PROJECT_ROOT)/build/flat_timing/FF_flat.txt $(PROJECT_ROOT)/build/flat_timing/bad/FF_flat.txt
-	FLAT_CORNER=FF FLAT_VIEW=model FLAT_OUT=$(PROJECT_ROOT)/build/flat_timing/bad TILE_MODEL=$(TILE_VIEWS)/lane_tile_slow.lib \
+	@[ -r $(FLAT_TIMING_OUT)/FF_flat.txt ] || { echo "flat-timing-bad: no flat figures at FF, $(FLAT_TIMING_OUT)/FF_flat.txt not found"; exit 1; }
+	mkdir -p $(FLAT_TIMING_OUT)/bad
+	cp $(FLAT_TIMING_OUT)/FF_flat.txt $(FLAT_TIMING_OUT)/bad/FF_flat.txt
+	FLAT_CORNER=FF FLAT_VIEW=model FLAT_OUT=$(FLAT_TIMING_OUT)/bad TILE_MODEL=$(TILE_VIEWS)/lane_tile_slow.lib \
 	  $(FLAT_INPUTS) TOP_SPEF=$(TOP_SIGNOFF)/parasitics/FF.spef \
-	  sta -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
+	  sta -no_splash -exit -threads 3 $(PROJECT_ROOT)/scripts/flat_timing.tcl
