@@ -133,10 +133,10 @@ dispatcher in the same cycle. When an accepted record brings the count to
 256, ``in_ready`` stays low from the next cycle on. It rises in the cycle after
 the store next passes a record on, and a record accepted then brings the count
 back to 256. For example, with ``out_ready`` low and one-tile primitives, the
-block takes 522 records before it stops: 256 in the intake and the store, one
-in the fetch register, three in the dispatcher's next-primitive queue, one each
-in the walk and corner registers, 256 behind the reorder credits and 4 in the
-drain's output register and skid. At most 260 jobs are issued and not yet
+block takes 523 records before it stops: 256 in the intake and the store, one
+each in the fetch and clamped-primitive registers, three in the dispatcher's
+next-primitive queue, one each in the walk and corner registers, 256 behind
+the reorder credits and 4 in the drain's output register and skid. At most 260 jobs are issued and not yet
 transferred: 256 behind the reorder credits and 4 in the drain's output
 register and skid. If ``out_ready`` then
 rises so that a record leaves in cycle R, its credit returns through the credit

@@ -77,9 +77,10 @@ Data flow
 A record accepted at the intake is written to the setup store. The
 dispatcher reads it when it starts the primitive, samples the committed
 scissor, clamps the box and walks the touched macro-tiles, ``ty`` in the outer
-loop. It drops a primitive whose clamped box is empty and queues up to three
-clamped primitives ahead of the walk, since the store passes on one primitive
-every two cycles and an empty one brings no job. For each macro-tile it computes the three edge values at the tile
+loop. It drops a primitive whose clamped box is empty, holds the clamped
+primitive with its origin products in a register of its own, and queues up to
+three more ahead of the walk, since the store passes on one primitive every
+two cycles and an empty one brings no job. For each macro-tile it computes the three edge values at the tile
 origin by adding ``A*2^16`` for each step in x and ``B*2^16`` for each row,
 subtracts one for an edge whose top-left flag is clear, and saturates the
 value to plus or minus 2^43. The edges vary by less than 2^38 across one
@@ -539,8 +540,9 @@ The second change mends two faults that failing bench cases showed. The
 counters now count a primitive that a core reset discards as finished, and
 after an AXI reset leave out the finish events of the primitives that were in
 flight when counting started again, so that ``PRIMS_FINISHED`` equals
-``PRIMS_ACCEPTED`` at idle after any reset. The dispatcher queues up to three
-clamped primitives ahead of the walk in place of one, so that empty
-primitives no longer cost issue cycles with the setup store full. The bench
+``PRIMS_ACCEPTED`` at idle after any reset. The dispatcher holds one clamped
+primitive in a register and queues three more ahead of the walk, where it
+held one, so that empty primitives no longer cost issue cycles with the setup
+store full. The bench
 cases, the rate model and the layout run that follow it are in the run record
 "Top level: counters across resets and the next-primitive queue".

@@ -152,14 +152,14 @@ Full setup store
 ``+test=stalls`` ends with four rounds that fill the setup store. The output
 is held off, and one-tile primitives of the random case are offered in every
 cycle. The bench checks that records are taken exactly every second cycle,
-that exactly 522 are taken before ``in_ready`` stays low, and that
+that exactly 523 are taken before ``in_ready`` stays low, and that
 ``in_ready`` rises in the cycle that the interface specification gives
 (section "Intake") once ``out_ready`` rises. Two rounds raise ``out_ready``
 so that the fetch falls in a read slot and two so that it does not::
 
-    bench: full store round 0: 522 records taken with out_ready low, in_ready low from cycle 23020
-    bench: full store round 0: out_ready high from cycle 23085, in_ready rose in cycle 23094, expected 23094
-    bench: full store round 1: out_ready high from cycle 25020, in_ready rose in cycle 25030, expected 25030
+    bench: full store round 0: 523 records taken with out_ready low, in_ready low from cycle 23052
+    bench: full store round 0: out_ready high from cycle 23117, in_ready rose in cycle 23126, expected 23126
+    bench: full store round 1: out_ready high from cycle 25054, in_ready rose in cycle 25064, expected 25064
 
 The read slots are found from the ports, as the first cycle of ``in_ready``
 after the last core reset.
@@ -176,8 +176,8 @@ number of macro-tiles::
 
 The rate condition of the interface specification (section "Throughput and
 latency") is checked beyond these mixes by ``model/dispatch_rate.py``, a
-cycle model of the store's read slots, the fetch register, the next-primitive
-queue and the walk. It runs every repeating mix of up to six primitives of at
+cycle model of the store's read slots, the fetch register, the
+clamped-primitive register, the next-primitive queue and the walk. It runs every repeating mix of up to six primitives of at
 most six macro-tiles that meets the condition, and 300 random sequences that
 mix in primitives of up to 64, and fails on any cycle without a job while
 work is waiting. It is a model of the RTL's handshakes, not the RTL. CI runs
@@ -193,10 +193,13 @@ store and the dispatcher. About 700 cycles after the first record, the
 primitives, and takes snapshots as the integration notes' scissor procedure
 does until ``PRIMS_FINISHED`` equals ``PRIMS_ACCEPTED``, failing after four.
 The ``+test=axi_reset`` run resets the AXI domain alone for 16 ``clk`` cycles
-instead and lets the core drain with no record offered::
+instead and lets the core drain with no record offered, then holds a mix of
+one-tile, two-tile and empty primitives, resets the AXI domain again and
+drains them with back-pressure::
 
     bench: after the core reset: snapshot 1, PRIMS_ACCEPTED 320, PRIMS_FINISHED 320
     bench: after the AXI reset: snapshot 1, PRIMS_ACCEPTED 0, PRIMS_FINISHED 0
+    bench: after the AXI reset with empty primitives: snapshot 1, PRIMS_ACCEPTED 0, PRIMS_FINISHED 0
 
 Each case follows the run's first case after both resets. Every counter
 check of the bench expects the rule of the interface specification (section

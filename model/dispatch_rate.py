@@ -26,33 +26,40 @@ def idle_cycles(primitives, queue_depth):
 
     The front end follows the RTL: a read slot every second cycle, which passes a record on
     when the fetch register is empty or taken; the record reaches the fetch register two
-    cycles later; the fetch register is taken when the next-primitive queue has room or the
-    walk loads from it, and an empty primitive is dropped as it is taken; the walk loads the
-    queue head in the cycle after its last macro-tile or when it is empty.
+    cycles later; the fetch register is taken when the clamped-primitive register is empty or
+    taken, and an empty primitive is dropped as it is taken; the clamped primitive moves into
+    the next-primitive queue when the queue has room or the walk loads from it; the walk loads
+    the queue head in the cycle after its last macro-tile or when it is empty.
     """
     read_slot = False
     pending = None
     fetch = None
+    clamped = None
     queue = []
     walk = 0
     index = 0
     started = False
     idle = 0
-    while index < len(primitives) or pending is not None or fetch is not None or queue or walk:
+    while (index < len(primitives) or pending is not None or fetch is not None or clamped is not None
+           or queue or walk):
         walk_load = bool(queue) and walk <= 1
-        fetch_taken = fetch is not None and (len(queue) < queue_depth or walk_load)
+        clamped_taken = clamped is not None and (len(queue) < queue_depth or walk_load)
+        fetch_taken = fetch is not None and (clamped is None or clamped_taken)
         store_pop = read_slot and index < len(primitives) and (fetch is None or fetch_taken)
         if walk:
             started = True
-        elif started and (any(primitives[index:]) or queue or fetch or pending):
+        elif started and (any(primitives[index:]) or queue or clamped or fetch or pending):
             idle += 1
         if walk:
             walk -= 1
         if walk_load:
             walk = queue.pop(0)
+        if clamped_taken:
+            queue.append(clamped)
+            clamped = None
         if fetch_taken:
             if fetch > 0:
-                queue.append(fetch)
+                clamped = fetch
             fetch = None
         if pending is not None:
             fetch = pending

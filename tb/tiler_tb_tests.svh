@@ -192,10 +192,10 @@
     finish();
   endtask
 
-  // Number of records the block takes with out_ready low: the intake and setup store, the fetch register,
-  // the three-entry next-primitive queue, the walk and corner registers, 256 reorder credits and the four
-  // records in the drain's output and skid
-  localparam int STALLED_CAPACITY = 256 + 1 + 3 + 2 + 256 + 4;
+  // Number of records the block takes with out_ready low: the intake and setup store, the fetch and
+  // clamped-primitive registers, the three-entry next-primitive queue, the walk and corner registers, 256
+  // reorder credits and the four records in the drain's output and skid
+  localparam int STALLED_CAPACITY = 256 + 2 + 3 + 2 + 256 + 4;
 
   // Credit return after the first record transfer out of a stopped block, until the issue and the fetch
   localparam int CREDIT_TO_FETCH = 8;
@@ -1075,8 +1075,11 @@
   endtask
 
   // Counters after an AXI reset while primitives wait in every stage of the core
+  localparam string HELD_MIX = "1E2EE1E21E12E";
+
   task automatic test_counter_axi_reset(input bit first = 1'b1);
     int unsigned since [COUNTERS];
+    int one_tile [$];
     int two_tile [$];
     hold_two_tile_prims(first);
 
@@ -1092,23 +1095,33 @@
     wait_prims_finished("after the AXI reset");
     check_counters_bounded(since, "AXI reset with primitives held");
 
-    // Hold two-tile and empty primitives in turn, so that an empty primitive is dropped in the cycle
-    // of another's last job while finish events are still being skipped
+    // Hold one-tile, two-tile and empty primitives in a mix, so that an empty primitive is dropped in
+    // the cycle of another's last job while finish events are still being skipped
+    find_prims(1, 1'b0, one_tile);
     find_prims(2, 1'b0, two_tile);
     out_mode = 4;
     feed_idle_percent = 0;
     for (int index = 0; index < HELD_PRIMS; index++) begin
-      feed.push_back(index % 2 == 0 ? two_tile[index % two_tile.size()] : EMPTY_PRIM);
+      case (HELD_MIX[index % HELD_MIX.len()])
+        "1": feed.push_back(one_tile[index % one_tile.size()]);
+        "2": feed.push_back(two_tile[index % two_tile.size()]);
+        default: feed.push_back(EMPTY_PRIM);
+      endcase
     end
     wait_feed();
     wait_cycles(200);
-    $display("bench: AXI reset with %0d two-tile and empty primitives on the scoreboard", board_prim.size());
+    $display("bench: AXI reset with %0d one-tile, two-tile and empty primitives on the scoreboard",
+             board_prim.size());
     mark_totals(since);
     axi_reset(AXI_RESET_CYCLES);
-    out_mode = 0;
+
+    // Drain with back-pressure, which moves the drops against the last jobs from cycle to cycle
+    out_mode = 1;
+    out_low_percent = 30;
     quiesce();
+    out_mode = 0;
     wait_prims_finished("after the AXI reset with empty primitives");
-    check_counters_bounded(since, "AXI reset with two-tile and empty primitives held");
+    check_counters_bounded(since, "AXI reset with a mix of primitives held");
     finish();
   endtask
 
@@ -1118,8 +1131,9 @@
   localparam int MIX_FEED = 8;
 
   // Records of a mix to take before the store and the dispatcher hold that mix alone: the intake and the
-  // store, the fetch register, the next-primitive queue, the walk and corner registers, and a margin of four
-  localparam int MIX_SWITCH_RECORDS = 256 + 1 + 3 + 2 + 4;
+  // store, the fetch and clamped-primitive registers, the next-primitive queue, the walk and corner
+  // registers, and a margin of four
+  localparam int MIX_SWITCH_RECORDS = 256 + 2 + 3 + 2 + 4;
 
   // Keep the intake queue filled with the mix, E for an empty primitive and a digit for that many macro-tiles
   task automatic offer_mix(input string mix, inout int position, ref int three_tile [$], ref int four_tile [$]);

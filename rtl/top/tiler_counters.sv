@@ -31,27 +31,42 @@ module tiler_counters (
   logic [31:0]      finished_plus_two;
   logic [8:0]       in_flight;
   logic [8:0]       in_flight_next;
+  (* keep *) logic [8:0] in_flight_plus_one;
+  (* keep *) logic [8:0] in_flight_minus_one;
+  (* keep *) logic [8:0] in_flight_minus_two;
   logic [8:0]       skip;
   logic [8:0]       skip_next;
+  logic [8:0]       skip_minus_one;
+  logic [8:0]       skip_minus_two;
   logic             skip_zero;
   logic             skip_one;
   logic             snapshot_clk;
 
   // Track the primitives accepted and not yet finished
-  // A core reset discards every one of them, and the AXI reset leaves them running.
+  // A core reset discards every one of them, and the AXI reset leaves them running. As for the
+  // counts, each sum is formed from the register alone and the late events only select one.
+  assign in_flight_plus_one = in_flight + 9'd1;
+  assign in_flight_minus_one = in_flight - 9'd1;
+  assign in_flight_minus_two = in_flight - 9'd2;
+
   always_comb begin
     case ({prim_accepted, prims_finished})
-      3'b0_01: in_flight_next = in_flight - 9'd1;
-      3'b0_10,
-      3'b0_11: in_flight_next = in_flight - 9'd2;
-      3'b1_00: in_flight_next = in_flight + 9'd1;
+      3'b0_01,
       3'b1_10,
-      3'b1_11: in_flight_next = in_flight - 9'd1;
+      3'b1_11: in_flight_next = in_flight_minus_one;
+      3'b0_10,
+      3'b0_11: in_flight_next = in_flight_minus_two;
+      3'b1_00: in_flight_next = in_flight_plus_one;
       default: in_flight_next = in_flight;
     endcase
   end
 
   // Skip the finish events of primitives accepted before counting restarted
+  assign skip_zero = (skip == 9'd0);
+  assign skip_one = (skip == 9'd1);
+  assign skip_minus_one = skip - 9'd1;
+  assign skip_minus_two = skip - 9'd2;
+
   always_comb begin
     if (clear) begin
       skip_next = in_flight_next;
@@ -59,14 +74,11 @@ module tiler_counters (
     else if (skip_zero) begin
       skip_next = skip;
     end
-    else if (skip_one) begin
-      skip_next = (prims_finished == 2'd0) ? skip : 9'd0;
-    end
     else begin
       case (prims_finished)
         2'd0: skip_next = skip;
-        2'd1: skip_next = skip - 9'd1;
-        default: skip_next = skip - 9'd2;
+        2'd1: skip_next = skip_minus_one;
+        default: skip_next = skip_one ? 9'd0 : skip_minus_two;
       endcase
     end
   end
@@ -75,14 +87,10 @@ module tiler_counters (
     if (core_reset) begin
       in_flight <= 9'd0;
       skip <= 9'd0;
-      skip_zero <= 1'b1;
-      skip_one <= 1'b0;
     end
     else begin
       in_flight <= in_flight_next;
       skip <= skip_next;
-      skip_zero <= (skip_next == 9'd0);
-      skip_one <= (skip_next == 9'd1);
     end
   end
 

@@ -45,16 +45,21 @@ module tiler_dispatch #(
   logic [3:0]  clamp_first_column;
   logic [3:0]  clamp_first_row;
   logic        clamp_load;
-  logic [2:0]  clamp_clk;
+  logic        clamp_clk;
+  logic        clamped_valid;
+  logic [63:0] clamped_box;
 
-  // Next-primitive queue
-  logic [1:0]  next_count;
-  logic [1:0]  next_count_next;
+  // Next-primitive queue, entry 0 at its head
+  logic [2:0]  entry_valid;
   logic        next_valid;
-  logic        next_full;
-  logic [2:0]  next_write;
-  logic [2:0]  next_read;
-  logic [2:0][63:0] entry_head;
+  logic        clamped_taken;
+  logic [2:0]  entry_shift;
+  logic [2:0]  entry_write;
+  logic [2:0]  entry_load;
+  logic [2:0]  entry_clk;
+  logic [63:0] head_box;
+  logic [63:0] middle_box;
+  logic [63:0] tail_box;
   logic [11:0] next_x_min;
   logic [11:0] next_x_max;
   logic [11:0] next_y_min;
@@ -148,64 +153,86 @@ module tiler_dispatch #(
   assign clamp_first_column = (record_x_min[11:8] > scissor_x_min[11:8]) ? record_x_min[11:8] : scissor_x_min[11:8];
   assign clamp_first_row = (record_y_min[11:8] > scissor_y_min[11:8]) ? record_y_min[11:8] : scissor_y_min[11:8];
 
-  // Take a record when the next-primitive queue has room, and drop it when its box is empty
-  // Three entries cover the read slots that bring no job, such as two empty
-  // primitives in a row behind primitives of three macro-tiles.
+  // Take a record when the clamped-primitive register is free, and drop it when its box is empty
+  // The register keeps the clamp and the origin products on a path of their own, and the queue
+  // behind it holds three more primitives, which cover the read slots that bring no job, such as
+  // two empty primitives in a row behind primitives of three macro-tiles.
   assign walk_free = ~walk_valid | ~stall;
+  assign next_valid = entry_valid[0];
   assign walk_load = next_valid & walk_free & (~walk_valid | walk_last);
-  assign fetch_taken = fetch_valid & (~next_full | walk_load);
+  assign clamped_taken = clamped_valid & (~entry_valid[2] | walk_load);
+  assign fetch_taken = fetch_valid & (~clamped_valid | clamped_taken);
   assign clamp_load = fetch_taken & ~clamp_empty;
 
-  // Count the queued primitives and rotate its write and read pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clamped_valid <= 1'b0;
+    end
+    else begin
+      clamped_valid <= clamp_load | (clamped_valid & ~clamped_taken);
+    end
+  end
+
+  // Clock the clamped-primitive and corner registers only when they load
+  tiler_clock_gate u_clamp_gate (
+    .clk(clk),
+    .enable(clamp_load),
+    .test_enable(scan_en),
+    .gated_clk(clamp_clk)
+  );
+
+  always_ff @(posedge clamp_clk) begin
+    clamped_box <= {record_prim, clamp_y_max, clamp_y_min, clamp_x_max, clamp_x_min};
+  end
+
+  // Shift the queue toward its head as the walk loads, and append the clamped primitive
+  // Each entry loads from the entry behind it when that one is valid and from the clamped
+  // register otherwise, so the data select comes from a register.
   always_comb begin
-    case ({clamp_load, walk_load})
-      2'b10: next_count_next = next_count + 2'd1;
-      2'b01: next_count_next = next_count - 2'd1;
-      default: next_count_next = next_count;
-    endcase
+    entry_shift[0] = walk_load & entry_valid[1];
+    entry_shift[1] = walk_load & entry_valid[2];
+    entry_shift[2] = 1'b0;
+    entry_write[0] = clamped_taken & (walk_load ? ~entry_valid[1] : ~entry_valid[0]);
+    entry_write[1] = clamped_taken & (walk_load ? entry_valid[1] & ~entry_valid[2] : entry_valid[0] & ~entry_valid[1]);
+    entry_write[2] = clamped_taken & (walk_load ? entry_valid[2] : entry_valid[1] & ~entry_valid[2]);
+    entry_load = entry_shift | entry_write;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      next_count <= 2'd0;
-      next_valid <= 1'b0;
-      next_full <= 1'b0;
-      next_write <= 3'b001;
-      next_read <= 3'b001;
+      entry_valid <= 3'b000;
     end
-    else begin
-      next_count <= next_count_next;
-      next_valid <= (next_count_next != 2'd0);
-      next_full <= (next_count_next == 2'd3);
-      if (clamp_load) begin
-        next_write <= {next_write[1:0], next_write[2]};
-      end
-      if (walk_load) begin
-        next_read <= {next_read[1:0], next_read[2]};
-      end
+    else if (walk_load & ~clamped_taken) begin
+      entry_valid <= {1'b0, entry_valid[2:1]};
+    end
+    else if (clamped_taken & ~walk_load) begin
+      entry_valid <= {entry_valid[1:0], 1'b1};
     end
   end
 
-  // Clock each queue entry and the corner registers only when they load
-  for (genvar entry = 0; entry < 3; entry++) begin : g_clamp_gate
-    tiler_clock_gate u_clamp_gate (
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry_gate
+    tiler_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(clamp_load & next_write[entry]),
+      .enable(entry_load[entry]),
       .test_enable(scan_en),
-      .gated_clk(clamp_clk[entry])
+      .gated_clk(entry_clk[entry])
     );
+  end
 
-    logic [63:0] box;
+  always_ff @(posedge entry_clk[0]) begin
+    head_box <= entry_valid[1] ? middle_box : clamped_box;
+  end
 
-    always_ff @(posedge clamp_clk[entry]) begin
-      box <= {record_prim, clamp_y_max, clamp_y_min, clamp_x_max, clamp_x_min};
-    end
+  always_ff @(posedge entry_clk[1]) begin
+    middle_box <= entry_valid[2] ? tail_box : clamped_box;
+  end
 
-    assign entry_head[entry] = box & {64{next_read[entry]}};
+  always_ff @(posedge entry_clk[2]) begin
+    tail_box <= clamped_box;
   end
 
   // Read the queue head
-  assign {next_prim, next_y_max, next_y_min, next_x_max, next_x_min} = entry_head[0] | entry_head[1] | entry_head[2];
+  assign {next_prim, next_y_max, next_y_min, next_x_max, next_x_min} = head_box;
 
   tiler_clock_gate u_corner_gate (
     .clk(clk),
@@ -284,7 +311,8 @@ module tiler_dispatch #(
       .top_left(record_top_left[index]),
       .first_column(clamp_first_column),
       .first_row(clamp_first_row),
-      .next_read(next_read),
+      .entry_valid(entry_valid[2:1]),
+      .entry_clk(entry_clk),
       .walk_load(walk_load),
       .walk_step(walk_step),
       .row_end(row_end),

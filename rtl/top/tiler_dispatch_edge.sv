@@ -2,7 +2,7 @@
 
 module tiler_dispatch_edge (
   input  logic               clk,
-  input  logic [2:0]         clamp_clk,
+  input  logic               clamp_clk,
   input  logic               corner_clk,
 
   input  logic signed [21:0] record_a,
@@ -12,7 +12,8 @@ module tiler_dispatch_edge (
   input  logic [3:0]         first_column,
   input  logic [3:0]         first_row,
 
-  input  logic [2:0]         next_read,
+  input  logic [2:1]         entry_valid,
+  input  logic [2:0]         entry_clk,
   input  logic               walk_load,
   input  logic               walk_step,
   input  logic               row_end,
@@ -24,7 +25,10 @@ module tiler_dispatch_edge (
   output logic               least_positive_negative
 );
 
-  logic [2:0][143:0]  entry_head;
+  logic [143:0]       clamped_terms;
+  logic [143:0] head_terms;
+  logic [143:0] middle_terms;
+  logic [143:0] tail_terms;
   logic signed [21:0] next_a;
   logic signed [21:0] next_b;
   logic signed [29:0] next_c_high;
@@ -74,20 +78,26 @@ module tiler_dispatch_edge (
   assign product_a = record_a * signed'({1'b0, first_column});
   assign product_b = record_b * signed'({1'b0, first_row});
 
-  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
-    logic [143:0] terms;
+  always_ff @(posedge clamp_clk) begin
+    clamped_terms <= {record_a, record_b, {record_c[44], record_c[44:16]} - {29'd0, bias_borrow}, biased_low,
+                      product_a, product_b};
+  end
 
-    always_ff @(posedge clamp_clk[entry]) begin
-      terms <= {record_a, record_b, {record_c[44], record_c[44:16]} - {29'd0, bias_borrow}, biased_low,
-                product_a, product_b};
-    end
+  // Shift the queue of terms with the dispatcher's queue
+  always_ff @(posedge entry_clk[0]) begin
+    head_terms <= entry_valid[1] ? middle_terms : clamped_terms;
+  end
 
-    assign entry_head[entry] = terms & {144{next_read[entry]}};
+  always_ff @(posedge entry_clk[1]) begin
+    middle_terms <= entry_valid[2] ? tail_terms : clamped_terms;
+  end
+
+  always_ff @(posedge entry_clk[2]) begin
+    tail_terms <= clamped_terms;
   end
 
   // Read the queue head
-  assign {next_a, next_b, next_c_high, next_c_low, next_product_a, next_product_b}
-    = entry_head[0] | entry_head[1] | entry_head[2];
+  assign {next_a, next_b, next_c_high, next_c_low, next_product_a, next_product_b} = head_terms;
 
   // Edge value at the first macro-tile origin
   // Reduce the three terms to two with one carry-save level before the carry-propagate add
