@@ -194,8 +194,10 @@ primitives, and takes snapshots as the integration notes' scissor procedure
 does until ``PRIMS_FINISHED`` equals ``PRIMS_ACCEPTED``, failing after four.
 The ``+test=axi_reset`` run resets the AXI domain alone for 16 ``clk`` cycles
 instead and lets the core drain with no record offered, then holds a mix of
-one-tile, two-tile and empty primitives, resets the AXI domain again and
-drains them with back-pressure::
+two-tile, three-tile and empty primitives, which carries more jobs than the
+reorder credits, resets the AXI domain again and drains the mix with
+back-pressure, so that empty primitives are dropped in the cycle of another
+primitive's last job while finish events are still being skipped::
 
     bench: after the core reset: snapshot 1, PRIMS_ACCEPTED 320, PRIMS_FINISHED 320
     bench: after the AXI reset: snapshot 1, PRIMS_ACCEPTED 0, PRIMS_FINISHED 0

@@ -1075,12 +1075,14 @@
   endtask
 
   // Counters after an AXI reset while primitives wait in every stage of the core
-  localparam string HELD_MIX = "1E2EE1E21E12E";
+  // Two- and three-tile primitives carry more jobs than the reorder credits, so that primitives are still in
+  // flight when the AXI reset comes
+  localparam string HELD_MIX = "2E3EE2E32E23E";
 
   task automatic test_counter_axi_reset(input bit first = 1'b1);
     int unsigned since [COUNTERS];
-    int one_tile [$];
     int two_tile [$];
+    int three_tile [$];
     hold_two_tile_prims(first);
 
     // Reset the AXI domain alone
@@ -1095,22 +1097,22 @@
     wait_prims_finished("after the AXI reset");
     check_counters_bounded(since, "AXI reset with primitives held");
 
-    // Hold one-tile, two-tile and empty primitives in a mix, so that an empty primitive is dropped in
+    // Hold two-tile, three-tile and empty primitives in a mix, so that an empty primitive is dropped in
     // the cycle of another's last job while finish events are still being skipped
-    find_prims(1, 1'b0, one_tile);
     find_prims(2, 1'b0, two_tile);
+    find_prims(3, 1'b0, three_tile);
     out_mode = 4;
     feed_idle_percent = 0;
     for (int index = 0; index < HELD_PRIMS; index++) begin
       case (HELD_MIX[index % HELD_MIX.len()])
-        "1": feed.push_back(one_tile[index % one_tile.size()]);
         "2": feed.push_back(two_tile[index % two_tile.size()]);
+        "3": feed.push_back(three_tile[index % three_tile.size()]);
         default: feed.push_back(EMPTY_PRIM);
       endcase
     end
     wait_feed();
     wait_cycles(200);
-    $display("bench: AXI reset with %0d one-tile, two-tile and empty primitives on the scoreboard",
+    $display("bench: AXI reset with %0d two-tile, three-tile and empty primitives on the scoreboard",
              board_prim.size());
     mark_totals(since);
     axi_reset(AXI_RESET_CYCLES);
