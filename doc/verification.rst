@@ -197,11 +197,15 @@ instead and lets the core drain with no record offered, then holds a mix of
 two-tile, three-tile and empty primitives, which carries more jobs than the
 reorder credits, resets the AXI domain again and drains the mix with
 back-pressure, so that empty primitives are dropped in the cycle of another
-primitive's last job while finish events are still being skipped::
+primitive's last job while finish events are still being skipped. Twenty
+one-tile primitives offered after the reset must then all be counted, which
+a skip count left too high would not do. It does this twice, the second time
+with one record more, so that those drops meet skip counts of both
+parities::
 
     bench: after the core reset: snapshot 1, PRIMS_ACCEPTED 320, PRIMS_FINISHED 320
     bench: after the AXI reset: snapshot 1, PRIMS_ACCEPTED 0, PRIMS_FINISHED 0
-    bench: after the AXI reset with empty primitives: snapshot 1, PRIMS_ACCEPTED 0, PRIMS_FINISHED 0
+    bench: after AXI reset 1 with empty primitives: snapshot 1, PRIMS_ACCEPTED 17, PRIMS_FINISHED 17
 
 Each case follows the run's first case after both resets. Every counter
 check of the bench expects the rule of the interface specification (section

@@ -1081,6 +1081,7 @@
 
   task automatic test_counter_axi_reset(input bit first = 1'b1);
     int unsigned since [COUNTERS];
+    int one_tile [$];
     int two_tile [$];
     int three_tile [$];
     hold_two_tile_prims(first);
@@ -1099,31 +1100,39 @@
 
     // Hold two-tile, three-tile and empty primitives in a mix, so that an empty primitive is dropped in
     // the cycle of another's last job while finish events are still being skipped
+    // Records offered after the reset must all be counted, which a skip count left too high would not
+    // do, and the second round holds one record more, which turns the skip count's parity.
+    find_prims(1, 1'b0, one_tile);
     find_prims(2, 1'b0, two_tile);
     find_prims(3, 1'b0, three_tile);
-    out_mode = 4;
-    feed_idle_percent = 0;
-    for (int index = 0; index < HELD_PRIMS; index++) begin
-      case (HELD_MIX[index % HELD_MIX.len()])
-        "2": feed.push_back(two_tile[index % two_tile.size()]);
-        "3": feed.push_back(three_tile[index % three_tile.size()]);
-        default: feed.push_back(EMPTY_PRIM);
-      endcase
-    end
-    wait_feed();
-    wait_cycles(200);
-    $display("bench: AXI reset with %0d two-tile, three-tile and empty primitives on the scoreboard",
-             board_prim.size());
-    mark_totals(since);
-    axi_reset(AXI_RESET_CYCLES);
+    for (int round = 0; round < 2; round++) begin
+      out_mode = 4;
+      feed_idle_percent = 0;
+      for (int index = 0; index < HELD_PRIMS + round; index++) begin
+        case (HELD_MIX[index % HELD_MIX.len()])
+          "2": feed.push_back(two_tile[index % two_tile.size()]);
+          "3": feed.push_back(three_tile[index % three_tile.size()]);
+          default: feed.push_back(EMPTY_PRIM);
+        endcase
+      end
+      wait_feed();
+      wait_cycles(200);
+      $display("bench: AXI reset %0d with %0d two-tile, three-tile and empty primitives on the scoreboard", round,
+               board_prim.size());
+      mark_totals(since);
+      axi_reset(AXI_RESET_CYCLES);
+      for (int index = 0; index < 20; index++) begin
+        feed.push_back(one_tile[index]);
+      end
 
-    // Drain with back-pressure, which moves the drops against the last jobs from cycle to cycle
-    out_mode = 1;
-    out_low_percent = 30;
-    quiesce();
-    out_mode = 0;
-    wait_prims_finished("after the AXI reset with empty primitives");
-    check_counters_bounded(since, "AXI reset with a mix of primitives held");
+      // Drain with back-pressure, which moves the drops against the last jobs from cycle to cycle
+      out_mode = 1;
+      out_low_percent = 30;
+      quiesce();
+      out_mode = 0;
+      wait_prims_finished($sformatf("after AXI reset %0d with empty primitives", round));
+      check_counters_bounded(since, $sformatf("AXI reset %0d with a mix of primitives held", round));
+    end
     finish();
   endtask
 
