@@ -859,3 +859,43 @@ tree and routing.
      - 0 (router)
      - SIGNOFF FAIL on slack alone (setup at SS); lvs and parasitics open on their 'tool:' rows; scan shift 20 of 20 chains, well taps and abutting nets pass
      - top_e04
+   * - bench-06
+     - tiler
+     - bench (12 runs), coverage, mutants from commit 1abc8fb (counters across resets, clamped-primitive register and three-entry next-primitive queue), in CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs (15 items); with the setup store full 5,999 to 6,000 records in 6,000 cycles for six mixes with empty primitives; mutants 27 of 30 and 18 of 20; lines and branches 100%
+     - top_f01
+   * - tile-r05
+     - lane_tile
+     - rebuilt from an empty build folder with the flow of commit 611ec1d, views and own checks from commit 884490e, sign-off, SIGNOFF PASS
+     - +41.6
+     -
+     - +4.5
+     -
+     - 0
+     - 0.26% drop; clock report: latest register 204.3 ps from the pin at the budgeted driver's 38.6 ps (197.1 ps from an ideal edge), 1 of 6 targets missed; flat timing 3,534 pins within 3.0 ps at SS, TT and FF
+     - top_f01
+   * - top-f01
+     - tiler
+     - synthesis to global route from commit 5ff0d5f on tile-r05's views (main's build, 8 threads), not taken further
+     - -165.1 (global route's estimate, scan enable held)
+     - -62,472
+     - +10.0 (FF, tree step)
+     - 0
+     -
+     - 36,674 own cells after synthesis; 942 endpoints miss, 155 of them in the counters' new skip logic and the walk load behind the queue's read pointer (-114.3 ps); clock report on the global route's estimate 691.7 ps, 108.5 ps
+     - top_f01
+   * - top-f02
+     - tiler
+     - synthesis to global route from commit b2dc11f on tile-r05's views (main's build, 8 threads; placement 16 min, tree step 77 min)
+     - -148.2 (global route's estimate, scan enable held); -64.4 at placement with ideal clocks
+     - -52,060
+     - +10.0 (FF, tree step)
+     - 0
+     -
+     - 38,323 own cells after synthesis; 610 endpoints miss (reorder 280 from the core reset's fan-out, dispatcher 219 on the clamp, counters 81 behind the scissor's hold buffers); clock report on the global route's estimate 5 of 9 missed (687.1 ps, 100.3 ps); tile clock pins at 79.0 to 84.1 ps of transition
+     - top_f01

@@ -109,21 +109,27 @@ the new rule. On the RTL of ``611ec1d`` the standalone cases failed
      - 5,665
      - 5,999
 
-On the changed RTL ``signoff run signoff/tiler.toml --only
-lock,design,bench,mutants,coverage`` passed: 15 of 15 bench items, lines
-99.9% (757 of 758) and branches 99.7% (324 of 325), mutants 28 of 30 and 18 of
-20 in control. The line and branch left uncovered are ``tiler_counters.sv``
-line 69, the skip count's decrement by two, which needs two finish events in
-one cycle while more than one primitive is still to be skipped. The full
-store now takes 523 records with the output held off, three more than
-before, for the clamped register and the two added queue entries.
+On the RTL and bench of commit ``1abc8fb``, ``signoff run signoff/tiler.toml
+--only lock,design,bench,mutants,coverage`` passed in CI on a clean clone
+(bench-06): 15 of 15 bench items, lines and branches 100% (761 and 328),
+mutants 27 of 30 and 18 of 20 in control. Two gaps were closed on the way.
+The skip count's decrement by two was not covered while every held job had
+issued before the AXI reset, so the mixed case now holds more jobs than the
+reorder credits. Mutant 104, bit 0 of that decrement held at 1, leaves the
+skip count one too high, which only shows once a primitive accepted after the
+reset finishes, so the case now offers 20 primitives after the reset, in two
+rounds of different parity. The full store now takes 523 records with the
+output held off, three more than before, for the clamped register and the two
+added queue entries.
 
-The mutant sample changed with the RTL. Four survive. 90 and 100 are the
+The mutant sample changed with the RTL. Five survive. 90 and 99 are the
 states proved unreachable in the run record "Bench and mutants" (there
-numbered 90 and 98). The other two are argued equivalent here, from the RTL,
-and no tool has proved them:
+numbered 90 and 98). Survivor 11 holds the control-chain register at the east
+edge of tile row 1, column 0 at 0, which keeps the core reset from the rest of
+that row, and no bench case catches it yet. The other two are argued
+equivalent here, from the RTL, and no tool has proved them:
 
-- Survivor 8 holds bit 11 of ``walk_low``, the low 16 bits of an edge's value
+- Survivor 9 holds bit 11 of ``walk_low``, the low 16 bits of an edge's value
   at the tile origin, at 1. Every corner that a lane tests lies a whole
   number of 16-pixel bins from the origin, and the value changes by a
   multiple of 4,096 per bin, so every corner value has the origin's low 12
@@ -242,3 +248,73 @@ at the latest flop and 108.5 ps of skew, against 695.2 and 113.9 ps for
 top-e04c at the same step (run record "Top level: the register trees rebuilt at their roots").
 
 top-f01 was not taken further.
+
+Layout of the current RTL (top-f02)
+-----------------------------------
+
+top-f02 runs the flow of commit ``611ec1d`` on the RTL of commit ``b2dc11f``
+and tile-r05's views, in main's build at 8 threads. Synthesis gave 38,323
+cells of the top's own, and placement took 16 minutes. At detailed placement,
+with ideal clocks and the placement estimate at SS, setup missed by 64.4 ps at
+35 endpoints (TNS -655.5 ps, exploratory session): 30 on the clamp into the
+clamped register, from the committed scissor and the fetch register through
+the origin products (``scissor_core[34]`` to ``clamped_terms[23]``), and 4
+in the counters. The walk load from the queue head into ``row_high`` and
+``tile_high`` had +6.8 ps, and the queue's shift +339.9 ps. The flow's own
+report after the placement's repair, which times the scan enable free, read
+-150.5 ps and a TNS of -28,686 ps, against -204.6 ps and -60,526 ps on
+top-f01.
+
+The tree step took 77 minutes. Its passes ended with hold at +10.0 ps (FF)
+and setup at SS at -115.1 ps on the tree step's own estimate, after the FF
+hold pass had added 7,002 buffers and taken setup from -104.2 to -198.0 ps
+(TNS -20,763 ps) before the last setup pass (``4_4_setup_slow.log``). The
+global route ended with no overflow (633,868 um). On the global router's own
+estimate at SS, with the scan enable held low (exploratory session on
+``5_1_grt.odb``)::
+
+    worst slack max -148.19
+    tns max -52059.50
+    failing endpoints 610 by unit: u_reorder 280, u_dispatch edges 219,
+    u_counters 81, u_drain 24, others 6
+
+    -148.2 u_core_reset_sync/logic_stage -> u_reorder/entry_valid[202]/D
+    -143.3 u_setup_store/fetch_data[302] -> u_dispatch/g_edge[0].u_edge/clamped_terms[23]/D
+    -123.0 scissor_core[45] -> u_counters/skip[6]/D, through 14 hold buffers
+           on the scissor register's output ahead of the clamp
+
+The reorder's misses start at the core reset's synchronizer, whose last stage
+drives every valid bit of the reorder, and the counters' behind the scissor
+registers' hold buffers, which the tree step also put on top-e04e (run record
+"Top level: the register trees rebuilt at their roots"); the timing ECO's
+setup passes mended both kinds there. After ``prims_finished`` the skip count
+still takes six gates on this netlist, since synthesis merged its decrements
+into the select; that is for a later change, which would rebuild the top from
+synthesis.
+
+``runs/top_grt_f02.png`` shows top-f02 at its global route (clock view: the
+tiles' outlines and the top's clock cells, the tree's trunks along the
+channels between the tile rows).
+
+The clock report on the global route, on the router's estimate::
+
+    clk to tile clock pin, 16 pins, worst (ps)            443.6       <= 395  FAIL
+    tile clock pins, 16 pins, spread (ps)                  17.5        <= 15  FAIL
+    clk to any flop, top and tiles, worst (ps)            687.1       <= 595  FAIL
+    skew, clk tree's top and tile registers (ps)          100.3       <= 100  FAIL
+    clk to axi_clk register, all of them, worst (ps)      420.6       <= 420  FAIL
+    scissor capture mean less axi_clk mean (ps)           +19.7   -30 to +30  PASS
+    counter snapshot mean less axi_clk mean (ps)          +22.3   -30 to +30  PASS
+
+top-e04c read 695.2 ps and 113.9 ps at the same step, and its routed tree met
+all nine targets. The report also gives the transition at the 16 tile clock
+pins, 79.0 to 84.1 ps on this estimate, against the 38.6 ps of the tile's
+budgeted driver at which the tile's own latencies are now taken. The tile
+view's table puts its registers, on average, 6.9 ps after an ideal edge at
+40 ps and 11.0 ps at 80 ps, so these pins would add about 4 ps to every tile
+latency. The routed transition has not been measured yet.
+
+top-f02's detailed route, timing ECO, trim, finish, views, sign-off and own
+checks have not run. Its databases through the global route are in main's
+build folder, and ``make tiler-final`` goes on from them while the inputs of
+those stages are unchanged.
