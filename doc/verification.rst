@@ -42,8 +42,8 @@ runs whose traffic they need.
        then every job at a reservation of 16
    * - ``+test=core_reset +verilator+rand+reset+2``
      - Core reset alone from a random start, at the counter step and in
-       mid-traffic, then the counters after a core reset that discards held
-       primitives
+       mid-traffic, the counters after a core reset that discards held
+       primitives, then two resets over long jobs in every lane
    * - ``+test=axi_reset +verilator+rand+reset+2``
      - AXI reset alone from a random start and with core traffic running,
        then the counters after an AXI reset with primitives held
@@ -144,7 +144,7 @@ before write cycle 3 discards the write without a response, as the
 specification allows, and the bench then checks that the scissor registers
 and counters read their reset values.
 
-All of these runs passed in bench-06 (run record "Top level: counters across resets and the next-primitive queue").
+All of these runs passed in bench-07 (run record "Top level: top-f02 to sign-off, and core resets over long jobs").
 
 Full setup store
 ----------------
@@ -212,6 +212,35 @@ check of the bench expects the rule of the interface specification (section
 "Counters"): a core reset counts each discarded primitive as finished, and
 after an AXI reset the two primitive counters are equal once the block is
 idle.
+
+Records in flight at a core reset
+---------------------------------
+
+A lane's records that leave the east end of its row after the reorder has
+left reset would fill a reorder entry with the mask of a discarded job. The
+east end holds every such record back only as long as the control chain
+carries the reset to each tile of the row. The end of the
+``+test=core_reset`` run checks this twice. It streams two-tile primitives
+whose jobs each evaluate at least six partial children, so that every lane
+holds a long job, and resets the core for the minimum of 26 cycles after 24
+primitives are taken (25 the second time, which moves the last lanes hit by
+one). It then gives each sequence number used before the reset to a short
+one-tile job followed by a long one, with six empty primitives after each
+pair. A stray record that lands after the release is then read by the drain
+before the real record of its sequence number arrives, and the scoreboard
+sees it::
+
+    bench: long jobs 0: core reset after 46 jobs
+    bench: long jobs 0, short and long jobs after the reset: counters checked (192 accepted, 192 finished, 48 jobs, 48 records, 0 stalls, 240 node evaluations, 0 chain waits)
+
+With the control-chain register at the east edge of row 1, column 0 held at
+0, the case gives four record mismatches and a ``NODE_EVALS`` count too high.
+The case depends on the minimum reset length: with 28 or 29 cycles of reset
+one stray record still shows, and from 30 cycles on none does. The reorder
+itself accepts a record for any sequence number once it is out of reset, so
+it relies on the reset's length alone, and only the RTL assertions
+``a_entry_free`` and ``a_tag_written`` watch for a stray record. They are not
+part of the gate-level runs.
 
 Write buffers and lane queues
 -----------------------------
@@ -283,27 +312,30 @@ What the bench does not show
 ----------------------------
 
 The bench sees only the ports, so some states inside the block are argued
-rather than reached. Six mutants of the top level survive the bench. The run
-record "Bench and mutants" gives the argument for each.
+rather than reached. Four mutants of the top level survive the bench in the
+sample of bench-07 (28 of 30 caught, 18 of 20 in control logic).
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Why no run catches it
-   * - 7
-     - Bits 11 to 0 of the job word's edge value reach no port.
-   * - 13
-     - Only idle reads of tag bank 0 change.
+   * - 9
+     - Bit 11 of an edge's low value after the walk loads is held at 1. Every
+       corner that a lane tests keeps the origin's low 12 bits, so a negative
+       value stays negative and no bin changes. Argued from the RTL in the
+       run record "Top level: counters across resets and the next-primitive
+       queue", not proved by a tool.
+   * - 14
+     - The tag bank model's chip enable is held at 1. The drain takes a tag
+       bank's read data only in the cycle after that bank's own read, so no
+       port sees the difference. Argued in the same run record.
    * - 90
      - Entry 3 of a write buffer is never used, because a row never holds
-       more than two parked records.
-   * - 98
-     - A lane in columns 0 to 2 never holds two records.
-   * - 101
-     - ``prims_finished`` never reaches 3.
-   * - 109
-     - Only ``out_data`` changes, in a cycle where ``out_valid`` is low.
+       more than two parked records (run record "Bench and mutants").
+   * - 99
+     - A lane in columns 0 to 2 never holds two records (run record "Bench
+       and mutants").
 
 Gate-level simulation is run by the sign-off command's ``gatesim`` check and
 is not part of the runs above.

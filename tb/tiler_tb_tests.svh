@@ -312,7 +312,9 @@
       $display("bench: core reset %0d in a stream of heavy jobs", round);
       core_reset(core_reset_length, 0.5);
 
-      // Follow with enough jobs to pass every sequence number, so that a stray record would be drained
+      // Follow with enough jobs to pass every sequence number
+      // A stray record is overwritten by the next record of its sequence number unless the drain reaches its entry
+      // first, which the case in reset_long_jobs arranges.
       feed.delete();
       feed_case(round * 50, 60);
       wait_feed();
@@ -416,7 +418,7 @@
     $display("bench: PRIMS_ACCEPTED %h after the reset at the step", snapshot_value[0]);
     check_counters("counter step");
 
-    // Reset the core in mid-traffic three times, from different points
+    // Reset the core in mid-traffic six times, from different points
     start_background();
     for (int round = 0; round < 6; round++) begin
       out_mode = round % 3 == 2 ? 1 : 0;
@@ -430,12 +432,112 @@
       check_counters($sformatf("core reset %0d", round));
     end
     stop_background();
+
+    // Reset the core over long jobs in row 1 twice, the second time one primitive later
+    for (int round = 0; round < 2; round++) begin
+      reset_long_jobs(round);
+    end
     if (last) begin
       finish();
     end else begin
       quiesce();
       check_counters("end of the first case");
     end
+  endtask
+
+  // Primitives for a core reset over long jobs: two-tile ones of the workload case whose jobs each evaluate at least
+  // 6 partial children, since no job evaluates more than 12, then long and short one-tile ones of the random case in
+  // pairs spaced by empty primitives
+  localparam int LONG_PRIM_EVALS = 18;
+  localparam int LONG_PRIMS_BEFORE_RESET = 24;
+  localparam int LONG_JOB_EVALS = 8;
+  localparam int SHORT_JOB_EVALS = 1;
+  localparam int PAIR_SPACING = 6;
+
+  // Core reset with long jobs in the lanes of row 1, then each sequence number given to a long job behind a short one
+  // A record that reaches the east end after it has left reset fills the reorder entry of its sequence number, and
+  // the drain reads an entry as soon as it is filled. Such a record leaves in place of the next job with that number
+  // only if that job's record lands well after the one ahead of it, so every odd job after the reset is long, every
+  // even one short, and each pair starts once the long record ahead of it has left.
+  task automatic reset_long_jobs(input int round);
+    int long_prims [$];
+    int long_single [$];
+    int short_single [$];
+    int unsigned accepted_before;
+    logic [31:0] jobs_before;
+    int issued;
+
+    // Restart the sequence numbers and the lane rotation on an idle block
+    quiesce();
+    load_case("workload");
+    set_scissor(full_slot);
+    core_reset(core_reset_length);
+    while (!in_ready) begin
+      @(posedge clk);
+      #(drive_ns);
+    end
+    check_counters($sformatf("long jobs %0d, idle core reset", round));
+    for (int prim = 0; prim < case_prim_count; prim++) begin
+      if (record_count(prim, full_slot) == 2 && node_evals(prim, full_slot) >= LONG_PRIM_EVALS) begin
+        long_prims.push_back(prim);
+      end
+    end
+    $display("bench: long jobs %0d: %0d two-tile primitives of at least %0d node evaluations", round,
+             long_prims.size(), LONG_PRIM_EVALS);
+
+    // Stream them at one job a cycle and reset the core once every lane has turned over
+    out_mode = 0;
+    feed_idle_percent = 0;
+    for (int index = 0; index < 2 * LONG_PRIMS_BEFORE_RESET; index++) begin
+      feed.push_back(long_prims[index % long_prims.size()]);
+    end
+    accepted_before = total_accepted;
+    while (total_accepted < accepted_before + LONG_PRIMS_BEFORE_RESET + round) begin
+      @(posedge clk);
+    end
+    core_reset(core_reset_length);
+    feed.delete();
+    while (!in_ready) begin
+      @(posedge clk);
+      #(drive_ns);
+    end
+    jobs_before = baseline_value[2];
+    check_counters($sformatf("long jobs %0d, core reset", round));
+    issued = int'(snapshot_value[2] - jobs_before);
+    $display("bench: long jobs %0d: core reset after %0d jobs", round, issued);
+    if (issued < 16) begin
+      fail($sformatf("long jobs %0d: %0d jobs before the core reset, fewer than one a lane", round, issued));
+    end
+
+    // Pick one-tile primitives of either length under the full screen
+    load_case("random");
+    expect_slots = slot_of(committed_x, committed_y);
+    for (int prim = 0; prim < case_prim_count; prim++) begin
+      if (record_count(prim, full_slot) == 1 && node_evals(prim, full_slot) >= LONG_JOB_EVALS) begin
+        long_single.push_back(prim);
+      end else if (record_count(prim, full_slot) == 1 && node_evals(prim, full_slot) <= SHORT_JOB_EVALS) begin
+        short_single.push_back(prim);
+      end
+    end
+    if (long_single.size() == 0 || short_single.size() == 0) begin
+      fail("no one-tile primitives of the lengths needed after the long jobs");
+      return;
+    end
+
+    // Offer short and long jobs in turn past the last sequence number used before the reset
+    // Empty primitives hold each pair back by 12 cycles, which covers the 12 partial children a long job may have.
+    for (int index = 0; index < issued / 2 + 1; index++) begin
+      feed.push_back(short_single[index % short_single.size()]);
+      feed.push_back(long_single[index % long_single.size()]);
+      for (int gap = 0; gap < PAIR_SPACING; gap++) begin
+        feed.push_back(EMPTY_PRIM);
+      end
+    end
+    $display("bench: long jobs %0d: %0d pairs of short and long one-tile primitives, sequence numbers 0 to %0d", round,
+             issued / 2 + 1, 2 * (issued / 2) + 1);
+    wait_feed();
+    quiesce();
+    check_counters($sformatf("long jobs %0d, short and long jobs after the reset", round));
   endtask
 
   // AXI reset alone from a random start and with core traffic running
