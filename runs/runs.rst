@@ -899,3 +899,23 @@ tree and routing.
      -
      - 38,323 own cells after synthesis; 610 endpoints miss (reorder 280 from the core reset's fan-out, dispatcher 219 on the clamp, counters 81 behind the scissor's hold buffers); clock report on the global route's estimate 5 of 9 missed (687.1 ps, 100.3 ps); tile clock pins at 79.0 to 84.1 ps of transition
      - top_f01
+   * - bench-07
+     - tiler
+     - bench (12 runs), coverage, mutants on the tree of commit 54646f6 (a case that resets the core over long jobs in every lane), signoff run --only lock,design,coverage,bench,mutants
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs (15 items); mutants 28 of 30 and 18 of 20; lines and branches 100%
+     - top_f02
+   * - top-f02 (route and ECO passes)
+     - tiler
+     - detailed route (57 min, 8 threads) and the timing ECO's passes on the same database, main's build
+     - -136.5 routed and extracted before the ECO; -4.1 (scan_out[7]) after its last setup pass, with scan_en held
+     - -14,488.7 before the ECO
+     - +10.0 (FF, after the ECO's hold pass)
+     - 0
+     - 0 (router, before the ECO)
+     - the ECO changed 4,467 nets in its passes and 45 in its preparation; its route stopped twice on DRT-1231 and was run a third time
+     - top_f02

@@ -8,7 +8,7 @@ The block is **not signed off**: only SIGNOFF PASS is. The lane tile passes `sig
 
 ## Targets and results
 
-Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `top-d09` from commit `0ef4537` (branch `top-d09`, on top-d07's placement), `top-d10` from commit `a0717e2` (branch `top-d10`, on top-d07's placement, to global route), `top-d11` from commit `0ba34b2` (branch `top-d11`, merged into main as `bbeb2c9`), `top-e01` from commit `a612e10` (its tree step, global route and route in main's build), `top-e02` from commit `496e56f` through the detailed route and `adf0dc5` through the timing ECO and the finish (main's build, on top-e01's placement), `top-e03` on top-e02's route from commit `01f6ad1` through the timing ECO and `ea00f02` through the trim and the finish (main's build) and signed off by `make signoff` from commit `ea00f02`, `top-e04e` on top-e03's placement with its tree step from commit `28c8df2` and its global and detailed route from the same scripts (own folder), then through the timing ECO, trim, finish, views, own checks and `signoff run --record` from commit `872d261` (main's build), `bench-03` ran on commit `6ed7bff`, `bench-04` on commit `51a94f2` and `bench-06` on commit `1abc8fb`, `tile-r05` was built from an empty build folder with the flow of commit `611ec1d` and its views and own checks from commit `884490e`, `top-f01` from commit `5ff0d5f` and `top-f02` from commit `b2dc11f` through the global route, both on tile-r05's views (main's build). Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
+Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` was built and signed off from commit `ad69a2e`, `top-c08` from commit `f630b1c`, `top-d01` from commit `28aee7e`, `top-d02` from commit `86ca3e4` (on top-d01's placement), `top-d03` from commit `73c13ae`, `top-d04` from commit `75705d9`, `top-d06` from commit `e5f0a2b` and `top-d07` from commit `9c9c6ee` (both on top-d04's placement), `top-d09` from commit `0ef4537` (branch `top-d09`, on top-d07's placement), `top-d10` from commit `a0717e2` (branch `top-d10`, on top-d07's placement, to global route), `top-d11` from commit `0ba34b2` (branch `top-d11`, merged into main as `bbeb2c9`), `top-e01` from commit `a612e10` (its tree step, global route and route in main's build), `top-e02` from commit `496e56f` through the detailed route and `adf0dc5` through the timing ECO and the finish (main's build, on top-e01's placement), `top-e03` on top-e02's route from commit `01f6ad1` through the timing ECO and `ea00f02` through the trim and the finish (main's build) and signed off by `make signoff` from commit `ea00f02`, `top-e04e` on top-e03's placement with its tree step from commit `28c8df2` and its global and detailed route from the same scripts (own folder), then through the timing ECO, trim, finish, views, own checks and `signoff run --record` from commit `872d261` (main's build), `bench-03` ran on commit `6ed7bff`, `bench-04` on commit `51a94f2`, `bench-06` on commit `1abc8fb` and `bench-07` on commit `54646f6`, `tile-r05` was built from an empty build folder with the flow of commit `611ec1d` and its views and own checks from commit `884490e`, `top-f01` from commit `5ff0d5f` and `top-f02` from commit `b2dc11f` through the global route, both on tile-r05's views (main's build). Tile figures are from `signoff run` at SS, TT and FF with extracted parasitics; top figures are from its sign-off run unless marked as estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,8 +31,8 @@ Each figure names the run that gave it (records in [runs/](runs/)). `tile-r04` w
 | Top utilization | | 77.4% of the core, macros included; 52,263 standard cells; die 816.0 x 236.5 um, 192,999 um2 (goal at most 197,000) | top-e04e |
 | Tile models against flat timing | within 10 ps on every tile-boundary path | tile harness of three abutting tiles, every one of 3,534 pins: largest setup difference +2.0 / +1.9 / +2.2 ps and hold +3.0 / +2.5 / +2.1 ps at SS / TT / FF, none over 10 ps. On the top, compared pin by pin at SS, TT and FF: not run on a top since the change (it needs top-f02's sign-off folder); on top-e04e, by the earlier comparison of one path per pin group, all 122 groups were within 10 ps at SS and FF | tile-r05 (`make tile-flat-timing`), top-e04e |
 | Sustained throughput | at least 990 records per 1000 cycles | 999.4; with the setup store full, 5,999 to 6,000 records in 6,000 cycles for six mixes with empty primitives | bench-06 (`+test=workload`, `+test=stalls`) |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | bench-06, tile-r05 |
-| Line and branch coverage | at least 90% | top 100% and 100%, tile 100% and 100% | bench-06, tile-r05 |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | bench-07, tile-r05 |
+| Line and branch coverage | at least 90% | top 100% and 100%, tile 100% and 100% | bench-07, tile-r05 |
 | Lane tile cells | planned 24,000, ceiling 48,000 | 35,581 placed (without fill and taps), 30,940 after synthesis | tile-r04 |
 | Top's own cells | planned 14,000, ceiling 28,000 | 38,323 after synthesis with the clamped-primitive register and the three-entry next-primitive queue (over the ceiling); 34,157 before them | top-f02, top-d11 |
 | Tile outline | 1.3:1, 57% | 79.056 x 102.600 um, 1.298, 63.2% after routing | tile-r04 |
@@ -61,7 +61,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- The top is not laid out from the current RTL to the end: top-f02 stands at its global route (no overflow; setup at SS -148.2 ps at 610 endpoints and five of nine clock targets missed, both on the router's own estimate). Its timing ECO, trim, finish, views, sign-off and own checks (clock report, scan, flat timing pin by pin at SS, TT and FF, read-backs, well taps, abutting nets) are the next runs, from the stages saved in the build folder. The figures of top-e04e below and in `signoff/pending` come from the RTL before the change.
+- The top is not laid out from the current RTL to the end: top-f02 has its detailed route (0 violations) and its timing ECO's passes. Routed and extracted before the ECO, setup at SS missed by 136.5 ps; after the ECO's last setup pass every register path met on the pass's own extraction and four `scan_out` ports missed by up to 4.1 ps, with `scan_en` held as sign-off holds it (run record "Top level: top-f02 to sign-off, and core resets over long jobs"). The ECO's route of the 5,628 changed nets, the trim, finish, views, sign-off and own checks (clock report, scan, flat timing pin by pin at SS, TT and FF, read-backs, well taps, abutting nets) are still to run or running. The figures of top-e04e below and in `signoff/pending` come from the RTL before the change.
 - The tile's insertion delay, timed from its clock pin at the 38.6 ps of transition that its budgeted `BUFx8` driver gives the pin, is 204.3 ps at the latest register against 200 ps (tile-r05; 197.1 ps from an ideal edge). The latest registers are the east-edge registers, which a delay buffer makes late by design; the tree has not been changed for it. The tile latencies that the top's tree step and clock report use are timed the same way now. On top-f02's global route the tile clock pins see 79.0 to 84.1 ps of transition on the router's estimate, at which the tile's registers would stand about 4 ps later still; the routed figure has not been measured.
 - Top setup at SS on top-e04e (two rows in `signoff/pending`): nine `scan_out` ports miss their functional-mode budget by up to 17.7 ps, where the moved port buffer drives 90 um of wire to the east edge on thin layers (34.5 ps of wire on `scan_out[10]` against 11.0 ps on `scan_out[1]`), and four of the drain's skid clock gate enables miss by up to 5.6 ps from `out_ready`. Neither has been attempted beyond the ECO's passes and the trim. Main's flow builds top-e04e, so `make` from an empty build folder no longer reproduces top-e03; release 1.1 does.
 - Second clock review findings on top-e04e: the larger step from the scissor registers into the core put up to twelve hold buffers on each scissor register's output at the tree step, ahead of the multiplier paths that share it (-124.2 ps at SS before the ECO, mended by its setup passes); hold at FF is +0.7 ps. The gates spread on one root, the hold of the channel pipes' hops, the gated roots' drift at FF and port skew behind gates were not traced apart, and sign-off's hold and clocks checks pass on them. The tree builder still clusters the SRAMs' clock pins with one another, which the ECO mends afterwards; the tree step itself does not yet give each SRAM its own leaf.
@@ -69,7 +69,7 @@ Open (each in `signoff/pending` with its figure):
 - Two rows start with 'tool:': lvs counts every n-well inside the tiles as untapped, and parasitics counts the 8,260 nets that join abutting tile pins as unextracted; `make tiler-well-taps` and `make tiler-abutting-nets` stand in for them. Both still fail the same way on top-e03 and top-e04e with signoff 1.6d.
 - The timing ECO's route stopped on DRT-1231 in top-e02, top-e03a, top-e03 and top-e04e (at `u_intake/record_data[121]/D`) and routed again, which costs about 40 minutes a run. The tree step takes about 68 minutes, since each sized delay buffer is re-estimated for every candidate cell. top-e04e's hold passes at the tree step added 9,386 buffers; only the scissor registers' were traced.
 - `LANES` stays at 16, where the plan's sizing rule picks 12 (about 526,000 cells in all against 400,000), because 12 lanes can't sustain one record per cycle (run record "Lane count from the first synthesis"). The top's own logic is over its 28,000-cell ceiling.
-- Five top mutants survive in bench-06's sample (27 of 30 and 18 of 20 caught): 90 and 99 are the states proved unreachable (above), 9 (bit 11 of an edge's low value held at 1 after the walk loads) and 14 (the tag bank model's chip enable held at 1) are argued equivalent from the RTL in the run record "Top level: counters across resets and the next-primitive queue", and 11 (the control-chain register at the east edge of tile row 1, column 0 held at 0, which keeps the reset from the rest of that row) has no test that catches it yet.
+- Four top mutants survive in bench-07's sample (28 of 30 and 18 of 20 caught): 90 and 99 are the states proved unreachable (above), and 9 (bit 11 of an edge's low value held at 1 after the walk loads) and 14 (the tag bank model's chip enable held at 1) are argued equivalent from the RTL in the run record "Top level: counters across resets and the next-primitive queue"; no tool has proved them. Survivor 11 of bench-06 (the control-chain register at the east edge of tile row 1, column 0 held at 0) is now caught by a case that resets the core over long jobs (run record "Top level: top-f02 to sign-off, and core resets over long jobs"). That case found that the reorder accepts a record for any sequence number once it is out of reset, so a late record is kept out by the reset's length alone, and that the bench bounds three counters across a core reset from one side only; neither is mended.
 - CI took 23 minutes on clean clones of commits `b2dc11f` and `1abc8fb`, over its 20-minute aim.
 
 ## Using the repository
