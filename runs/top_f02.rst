@@ -1,5 +1,5 @@
 Top level: top-f02 to sign-off, and core resets over long jobs (bench-07, top-f02)
-=================================================================================
+==================================================================================
 
 top-f02 is the top laid out from the RTL of commit ``b2dc11f`` with the flow of
 commit ``611ec1d`` on tile-r05's views. Its synthesis, placement, tree step and
