@@ -919,3 +919,13 @@ tree and routing.
      - 0 (router, before the ECO)
      - the ECO changed 4,467 nets in its passes and 45 in its preparation; its route stopped twice on DRT-1231 and was run a third time
      - top_f02
+   * - top-f02
+     - tiler
+     - timing ECO's route, trim and finish (main's build, 8 threads), views, own checks and signoff run -j 10 --record
+     - -6.6 (scan_out[10]); registers -0.8
+     - -17.2 (ports), -0.8 (registers)
+     - +18.7 / +16.0 / +8.8 (SS / TT / FF)
+     - 0
+     - 0 (router)
+     - SIGNOFF FAIL on levels (the tile's report older than three top RTL files), slack, lvs and parasitics open on their pending rows; DRC, routing, IR, clocks, gate-level simulation pass; clock report 9 of 9 met (590.8 ps, 95.4 ps); scan shift 20 of 20 chains; flat timing 17,684 pins within 9.0 / 5.6 / 3.4 ps at SS / TT / FF; read-backs, well taps and abutting nets pass; 58,187 standard cells, 77.9%
+     - top_f02

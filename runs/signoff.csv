@@ -15,16 +15,16 @@ lane_tile,timed_endpoints,20976
 lane_tile,wire_length_um,170023
 tiler,bench_cycles,9264
 tiler,bench_records_per_kcycle,999.4
-tiler,cell_area_um2,6918.68
+tiler,cell_area_um2,7860.34
 tiler,core_area_um2,190730
 tiler,die_area_um2,192999
 tiler,excepted_endpoints,8
 tiler,exceptions,10
-tiler,hold_slack_ns,0.000701
+tiler,hold_slack_ns,0.008461
 tiler,max_delays_ns,2.829
 tiler,period_ns,0.943
-tiler,power_mw,261.952
-tiler,setup_slack_ns,-0.017679
-tiler,synth_cells,34157
-tiler,timed_endpoints,51748
-tiler,wire_length_um,522864
+tiler,power_mw,263.014
+tiler,setup_slack_ns,-0.006606
+tiler,synth_cells,38296
+tiler,timed_endpoints,57598
+tiler,wire_length_um,533842
